@@ -3,6 +3,8 @@ set constraints [file dirname [info script]]
 if {![file exists [file join $constraints acq_func.sdc]]} {
   set constraints [file dirname $::env(SDC_FILE)]
 }
+# the functional mode's exceptions that hold only with scan_en low stay out of the flow
+set ::flow_scan_en_free 1
 source [file join $constraints acq_func.sdc]
 
 # scan_en is left free here, so that shift paths through the clock gates are timed and

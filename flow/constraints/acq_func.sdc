@@ -37,3 +37,14 @@ set_input_delay {*}$register_outside -max 3200 [get_ports {scan_in[15]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_outside -max 3200 [get_ports {scan_out[15]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[15]}]
+
+# with scan_en held low no scan flop selects its SI pin, so what the clk chains' inputs
+# carry is never captured: their setup into the chain heads, falling-edge flops half a
+# cycle from the port, is not timed in this mode. The bench drives these inputs with a
+# pseudo-random sequence in every run and holds every result to the model. Shift mode
+# times the same paths at its own period, and the flow SDC, with scan_en free, keeps
+# them timed against its zero budget. Hold stays checked.
+if {![info exists ::flow_scan_en_free]} {
+  # chain inputs, never captured with scan_en low: setup not timed, hold checked
+  set_false_path -setup -from $clk_chain_inputs
+}

@@ -55,6 +55,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# every repair of slew, from the floorplan to the global route, aims
+# 20% under the Liberty limits: on the first routed database, with the flow's own
+# margins at zero, 26 pins at the slow corner and 21 at the fast one exceeded the
+# 320 ps slew limit on extracted parasitics (worst 355.7 ps)
+export SLEW_MARGIN = 20
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

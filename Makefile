@@ -4,6 +4,9 @@ WORK_HOME := $(CURDIR)/build/acq
 RESULTS := $(WORK_HOME)/results/asap7/acq/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/acq/$(FLOW_VARIANT)
 SETTINGS := $(WORK_HOME)/settings/$(FLOW_VARIANT)
+# the final database: the engineering change on the routed one
+FINAL := $(WORK_HOME)/results/asap7/acq/eco
+FINAL_REPORTS := $(WORK_HOME)/reports/asap7/acq/eco
 
 SOURCES := $(addprefix $(SOURCE_HOME)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
@@ -33,7 +36,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.gds
+final: $(FINAL)/6_final.gds
 
 # stage settings
 # each stage restarts when its own section of flow/config.mk changes, and the file
@@ -74,6 +77,31 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SETTINGS)/final.mk
 	$(ORFS) do-finish do-gds
+
+# engineering change on the routed database (flow/eco.tcl), as a variant of its own
+# whose finish stage gives the final GDS
+
+.PHONY: eco
+
+eco: $(FINAL)/5_route.odb
+
+ECO = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SCRIPTS=$(CURDIR)/flow
+
+$(FINAL)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl
+	@mkdir -p $(FINAL)
+	rm -f $@
+	cp $(RESULTS)/5_route.odb $(FINAL)/5_4_eco_input.odb
+	cp $(RESULTS)/5_route.sdc $(FINAL)/5_4_eco_input.sdc
+	cp $(RESULTS)/5_route.sdc $(FINAL)/5_route.sdc
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	  ECO_DB=5_4_eco_input.odb ECO_SDC=5_4_eco_input.sdc ECO_SPEF=5_4_eco_before run
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	  ECO_DB=5_route.odb ECO_SDC=5_route.sdc ECO_SPEF=5_4_eco_after run
+
+$(FINAL)/6_final.gds: $(FINAL)/5_route.odb $(SETTINGS)/final.mk
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # cell count per unit
 # a variant that keeps every module, so that each unit is counted alone
@@ -147,9 +175,9 @@ xcheck:
 # layout targets the sign-off command does not measure, with the bus plan's segment figures
 .PHONY: layout-check layout-check-cts
 
-layout-check: $(RESULTS)/6_final.gds
-	openroad -no_init -no_splash -exit -python flow/check_layout.py -- --odb $(RESULTS)/6_final.odb \
-	  --spef $(RESULTS)/6_final.spef --pins $(WORK_HOME)/floorplan/pins.tcl --segments --log-dir $(REPORTS)
+layout-check: $(FINAL)/6_final.gds
+	openroad -no_init -no_splash -exit -python flow/check_layout.py -- --odb $(FINAL)/6_final.odb \
+	  --spef $(FINAL)/6_final.spef --pins $(WORK_HOME)/floorplan/pins.tcl --segments --log-dir $(FINAL_REPORTS)
 
 layout-check-cts: $(RESULTS)/4_cts.odb
 	openroad -no_init -no_splash -exit -python flow/check_layout.py -- --odb $(RESULTS)/4_cts.odb \
@@ -169,18 +197,19 @@ clock-latency: $(RESULTS)/4_cts.odb
 # the routed layout picture, metals M2 to M9 drawn off screen by KLayout
 .PHONY: picture
 
-picture: $(RESULTS)/6_final.gds
+picture: $(FINAL)/6_final.gds
 	$(PYTHON_EXE) flow/render_gds.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  --output $(REPORTS)/6_final.png --width 2400
+	  --output $(FINAL_REPORTS)/6_final.png --width 2400
 
 # scan shift simulation and shift timing with scan_en free
 SCAN := $(CURDIR)/build/scan
-SCAN_DB ?= $(RESULTS)/6_final.odb
-SCAN_SPEF ?= $(RESULTS)/6_final.spef
+SCAN_DB ?= $(FINAL)/6_final.odb
+SCAN_SPEF ?= $(FINAL)/6_final.spef
 
 .PHONY: scan-sim scan-timing
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+$(FINAL)/6_final.odb: $(FINAL)/6_final.gds ;
 
 scan-sim: $(SCAN_DB)
 	@mkdir -p $(SCAN)
@@ -196,7 +225,7 @@ scan-timing: $(SCAN_DB)
 # whole sign-off of the final database, then the project's own checks
 .PHONY: signoff
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(FINAL)/6_final.gds
 	signoff run signoff/acq.toml -j 6 --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) --no-print-directory xcheck check scan-sim scan-timing layout-check || status=1; \
 	exit $$status

@@ -2,9 +2,10 @@ include = "signoff/acq.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow variant whose results are judged; draft is the router's first iteration only
+# the flow variant whose results are judged: eco, the engineering change on the routed
+# database, which gives the final GDS; base is the flow's own route, draft the router's first iteration only
 [vars]
-variant = "base"
+variant = "eco"
 
 # memories
 [[macro]]

@@ -253,7 +253,83 @@ These figures come from the clock-tree database ``4_cts.odb`` with parasitics es
 
 On the tap pins, 4,684 of the 5,722 repeaters are hold buffers, about 4.6 a bit, added with the clock tree. The tap input registers are clocked about 60 ps after the clock arrival from which the tap's zero minimum input delay counts (320.6 ps against 259.9 ps at the fast corner for ``tap_data[872]``), and the buffers make up that difference. The return station to the sample window is the tightest segment, at 5.2 ps. It holds the sample alignment multiplexer and the sum and difference adders, and the return station's registers spread as far as 152 um east of the easternmost window register.
 
+Routed segments
+---------------
+
+The same report on the routed database (variant ``base``, the tree of 8629ca7 with the slew margin of 5ca3a69, before the engineering change), with the parasitics that the flow's final report extracted, read once for both corners, and run by hand at commit a9a7201 with the arguments of ``make layout-check``. Routed length is per layer in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Segment
+     - Repeaters
+     - Worst slack (ps)
+     - Routed length by layer (um)
+   * - tap pins to tap input register
+     - 5,886
+     - 92.9
+     - M2 6541, M3 14652, M4 15803, M5 13734, M6 16267, M7 4244
+   * - tap input register to bank input registers (half cycle)
+     - 1,210
+     - 40.7
+     - M2 3512, M3 12231, M4 8090, M5 8372, M6 4706, M7 487
+   * - tap input register to coarse unit
+     - 874
+     - 230.6
+     - M2 4204, M3 12728, M4 17257, M5 8184, M6 10189, M7 1165
+   * - read request to bank address station
+     - 21
+     - 390.1
+     - M2 18, M3 27, M4 482, M5 95, M6 1444, M7 0
+   * - bank address station to bank address registers (half cycle)
+     - 17
+     - 84.8
+     - M2 108, M3 312, M4 647, M5 425, M6 503, M7 23
+   * - banks to read capture registers
+     - 0
+     - 494.4
+     - M2 2210, M3 3011, M4 6786, M5 3133, M6 7932, M7 646
+   * - read capture registers to return station
+     - 443
+     - 110.6
+     - M2 6888, M3 7010, M4 18179, M5 8057, M6 35768, M7 948
+   * - return station to sample window
+     - 367
+     - -1.2
+     - M2 4027, M3 4131, M4 12573, M5 2160, M6 8557, M7 103
+   * - sample window to lanes
+     - 725
+     - 34.2
+     - M2 9021, M3 9593, M4 12321, M5 802, M6 450
+   * - ``ft_in`` pins to south station
+     - 54
+     - 179.3
+     - M2 670, M3 184, M4 2226, M5 355, M6 1757, M7 85
+   * - south station to north station
+     - 58
+     - 577.2
+     - M2 192, M3 804, M4 420, M5 1503, M6 82
+   * - north station to ``ft_out`` pins
+     - 67
+     - 261.9
+     - M2 133, M3 174, M4 451, M5 88, M6 415, M7 12
+   * - sum arrays to result register
+     - 0
+     - 459.7
+     - M2 1191, M3 1218, M4 1072, M5 589, M6 4861
+   * - result register to ``res_*`` pins
+     - 282
+     - 175.0
+     - M2 563, M3 810, M4 295, M5 247, M6 118, M7 180
+   * - ``res_ready`` pin to search unit
+     - 2
+     - 180.1
+     - M2 8, M3 51, M4 1, M5 2, M6 88, M7 0
+
+The return station to the sample window misses by 1.2 ps on this extraction (sign-off's own extraction gives the same path at -1.16 ps, the only setup miss of the run). The sample window to the lanes keeps 34.2 ps, the tap's half-cycle entry into the bank input registers 40.7 ps, and every other segment more than 80 ps. Most of the wire of the read return from the capture registers to the return station runs on M6 (35.8 of 76.9 mm), and the tap's pin wiring spreads over M3 to M6.
+
 Layers
 ------
 
-The tap, feedthrough and result pins alternate between M5 and M7 on the north and south edges, in the order of the interface description. Signals route on M2 to M7, and the clock tree on M4 to M7. The routed length of each segment by layer is reported from the routed database, which does not exist yet, so no layer assignment of the bus wires is stated here.
+The tap, feedthrough and result pins alternate between M5 and M7 on the north and south edges, in the order of the interface description. Signals route on M2 to M7, and the clock tree on M4 to M7. The routed length of each segment by layer stands in the table of routed segments above; the router chose the layers, and no bus is held to a layer by a rule.

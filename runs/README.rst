@@ -97,3 +97,39 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      -
      -
      - 28 of 30 general, 19 of 20 control, lines 100%, branches 99.6% (pass)
+   * - rebuild with slew margin, global route (routing.rst)
+     - 5ca3a69
+     - global route and repair
+     - +0.29, estimated parasitics
+     - 0.0
+     - +10.0 (10 ps margin)
+     - none
+     - not run
+     - 1,138 hold buffers added (7,279 after the tree)
+   * - detailed route (routing.rst)
+     - 5ca3a69
+     - routed GDS (variant base)
+     - -1.16 on extraction
+     -
+     - -8.96 on 15 endpoints
+     - none
+     - 0 router violations after 5 iterations, 62.7 minutes
+     - 774,268 um of wire
+   * - engineering change (routing.rst)
+     - a9a7201
+     - detailed route of the change
+     - +1.1 before routing
+     -
+     - +7.15 before routing
+     -
+     - stopped with DRT-1231 in the third iteration
+     - 575 hold and 30 slew buffers
+   * - whole sign-off (routing.rst)
+     - a9a7201, flow of 5ca3a69
+     - routed GDS (variant base)
+     - -1.16, extracted, SS
+     - -0.001
+     - -8.96 at FF, 13 endpoints
+     -
+     - drc, lvs and routing pass
+     - SIGNOFF FAIL: slack, clocks (port skew 59.5 ps), electrical

@@ -46,3 +46,42 @@ First timing sign-off on a routed database
 - electrical: 26 pins over the 320 ps slew limit at SS (worst 355.7 ps), 21 at FF.
 
 The balanced tree of 8629ca7 (variant ``bal``) brings the port registers within 21 ps of the mean on estimated parasitics and lifts the chain heads a level; it has been routed (detailed route converged) but its GDS and sign-off run had not been made when this record was written.
+
+Rebuild with the slew margin, and the engineering change
+--------------------------------------------------------
+
+The whole flow was rebuilt from synthesis on a new machine at commit 5ca3a69: the balanced tree of 8629ca7, M2 and M3 kept free for the global route, and the slew repair aiming 20% under the Liberty limit from the floorplan on (``SLEW_MARGIN = 20``). Synthesis took 3.5 minutes, placement about 10 and the tree 9.5. After the tree and its repair, setup was -8.2 ps at the slow corner on estimated parasitics, with 7,279 hold buffers and hold at +9.0 ps.
+
+The global route took 18.7 minutes with its repair and ended with no overflow: usage 46.2% on M2, 33.0% on M3, 31.8% on M4, 10.3% on M5, 23.5% on M6 and 1.6% on M7, 953,876 um. Its repair mended 55 slew violations with 107 buffers, closed 119 setup endpoints to +0.29 ps, and put in 1,138 hold buffers for 741 hold endpoints, ending at +10.0 ps of hold.
+
+The detailed router on 10 threads converged in five iterations, 62.7 minutes with a peak of 40.4 GB::
+
+    iteration   violations   minutes
+    0           25,514       19.7
+    1            2,625       23.0
+    2            1,272       10.2
+    3               63        4.0
+    4                0        0.2
+
+Routed wire 774,268 um (M2 167,246, M3 213,242, M4 204,572, M5 61,909, M6 118,536, M7 8,763) and 1,071,119 vias. ``signoff run --only drc,lvs,routing,antenna`` on this routed GDS (variant ``base``) passed drc (106 of the die's 530 windows, 25 minutes), lvs and routing (14 minutes); antenna is not applicable on this kit.
+
+OpenROAD's own extraction of this database (``flow/eco_extract.tcl``, both corners) showed setup -1.16 ps on one endpoint, hold -8.96 ps on 15 endpoints and 3 slew violations. ``flow/eco.tcl`` (``make eco``, variant ``eco``) repairs these on the routed database: with the flow's margins it mended 35 slew violations (4 resized cells, 30 buffers), put in 575 hold buffers (hold +7.15 ps on the extraction, against the 10 ps margin) and closed the setup endpoint by one threshold swap (+1.1 ps). 610 cells were new or resized and 110,394 were locked while they were legalised; the wires of the 1,554 nets on them were removed and routed again.
+
+The first run of the change had its detailed route killed for want of memory (the kernel's OOM killer, at 40 GB) while a sign-off run of drc, lvs and routing ran beside it; no two such runs go side by side on this 47 GB machine. The second, alone on 8 threads, went through five iterations' worth of violations (5,168 after the first, 1,129 after the second) and then stopped in the third with::
+
+    [ERROR DRT-1231] Pin u_fine.lane\[1\].u_lane/partial_sum\[18\]$_DFF_P_/SE does not have access point
+
+a scan-enable pin on a net that the change had not touched. ``flow/eco.tcl`` now reads the pins that the router names from its output, removes their nets' wires too, and starts the route again, up to three times; that retry has not been run. The router took about 35 minutes to reach the error, so each retry costs about as much.
+
+Whole sign-off on the routed database
+-------------------------------------
+
+``signoff run signoff/acq.toml -D variant=base -j 6 --record`` on the routed GDS of variant ``base`` (flow of 5ca3a69, before the change), 37 minutes: SIGNOFF FAIL, 25 checks passed (lock, size, placement, structure, design, grid, lvs, crossings, equiv, parasitics, corners, bench, coverage, macros, power, ir, gatesim, routing, exceptions, constrained, sdc, drc, rtl, mutants, goals); antenna, frozen, rebuilt, levels, faults and record had nothing to judge. It failed:
+
+- slack: setup -1.16 ps at SS on one of 33,094 endpoints (u_fine.station[185] to u_fine.upper_difference[133], the return station to the sample window); hold -8.96 ps at FF on 13 endpoints in both modes, all into SI pins (worst u_coarse.group_energy[44] to u_fine.station[154]/SI).
+- clocks: port registers up to 59.5 ps (SS), 56.2 (TT) and 55.2 (FF) from the mean, against 44.4 ps; 76, 109 and 106 of 1,245 over, the farthest the tap input registers (u_capture.beat_data); one clock pin at 61.1 ps slew at TT against 60 (cap_x3/wdata_q[53]).
+- electrical: 3 pins over the 320 ps slew limit at SS (worst cap_x0/addr_q[6]/SI, 326.6 ps), against 26 before the slew margin; 10 chain inputs with no port buffer.
+
+Other figures of the run: IR drop 2.68% (18.7 mV) of the 3% limit, power 134.8 mW (103.5 of it the macros' Liberty and stated figures), clock latency 481 ps at SS, 100% of lines and 99.6% of branches covered, mutants 93.3% general and 95% control, gate-level bench 20 of 20 items. The scan_in setup miss of the first routed database is gone: functional mode no longer times the chain inputs' setup (f13cfb8), and the gate-level bench, which drives them with a pseudo-random sequence, passed.
+
+On this database the project's own checks, run by hand with the arguments of their make targets: the layout check passed (SLVT 0.33%, 1,343 pins on their sides and layers, 21 macros on their input registers' clock nets); the scan simulation passed on all 16 chains; the shift timing failed at the fast corner, with 12 SI pins at up to -9.0 ps of hold, the misses that sign-off's hold items show.

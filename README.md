@@ -26,7 +26,7 @@ The design has not been signed off. The RTL is frozen as it has stood since comm
 | Coverage | 90% of lines and branches | 100% of lines (851), 99.6% of branches (254 of 255) | whole sign-off, routed base |
 | Mutants | 26 of 30 general, 14 of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | whole sign-off, routed base |
 
-Open items stand in signoff/pending with their figures. CI passed on commit effe89a in 18 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with its checks).
+Open items stand in signoff/pending with their figures. A clean-clone dry run of .ci/run on commit b66f61c passed in 19.2 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with its checks).
 
 ## Layout of the repository
 

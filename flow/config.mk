@@ -56,11 +56,13 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # every repair of slew, from the floorplan to the global route, aims
-# 30% under the Liberty limits: on the first routed database, with the flow's own
+# 34% under the Liberty limits: on the first routed database, with the flow's own
 # margins at zero, 26 pins at the slow corner and 21 at the fast one exceeded the
 # 320 ps slew limit on extracted parasitics (worst 355.7 ps), and with 20% three
-# pins still did (worst 326.6 ps, a chain input at the end of a long scan wire)
-export SLEW_MARGIN = 30
+# pins still did (worst 326.6 ps, a chain input at the end of a long scan wire).
+# Extraction over the global route's estimate reached 1.507 on pins above 256 ps,
+# which needs 33.6% to stay within 320 ps (runs/correlation.rst)
+export SLEW_MARGIN = 34
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -69,6 +71,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.50
+# the tap input registers are held in the bank zone's middle band (tap_zone.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/tap_zone.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
@@ -82,9 +86,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
-# 15 ps of hold margin at the fast corner: with 10, shift paths between units that
-# had +10 ps after the global route's repair read -9 ps on extraction
-export HOLD_SLACK_MARGIN = 15
+# 21 ps of hold margin at the fast corner: with 10, shift paths between units that
+# had +10 ps after the global route's repair read -9 ps on extraction, and with 15 the
+# rebuild read -8.97 ps; the global route's estimate less the extraction reaches
+# +20.2 ps on SI endpoints (runs/correlation.rst)
+export HOLD_SLACK_MARGIN = 21
+# 10 ps of setup margin at the slow corner: the last sign-off's worst path had +6.8 ps
+# on the global route's estimate and -1.16 ps extracted, an error of 8.0 ps
+# (runs/correlation.rst); the engineering change mends what remains
+export SETUP_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

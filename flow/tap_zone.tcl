@@ -15,7 +15,9 @@
 # flow/post_place.tcl.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# the macros' row halo, MACRO_ROWS_HALO_Y of flow/config.mk, which the placement
+# stage no longer has in its environment
+set halo [expr {round(1.08 * $dbu)}]
 set channel [expr {round(10.0 * $dbu)}]
 
 set west {}

@@ -70,7 +70,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.py flow/pdn.tc
 	  --platform $(FLOW_HOME)/platforms/asap7 --output $(WORK_HOME)/floorplan $(if $(CELL_AREA),--cell-area $(CELL_AREA))
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/tap_zone.tcl flow/scan_stitch.tcl flow/post_place.tcl $(SETTINGS)/placement.mk
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/tap_zone.tcl flow/tap_zone_check.tcl flow/scan_stitch.tcl flow/post_place.tcl $(SETTINGS)/placement.mk
 	$(ORFS) do-place
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/balance_gates.tcl $(SETTINGS)/cts.mk

@@ -71,9 +71,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.50
-# the tap input registers are held in the bank zone's middle band (tap_zone.tcl)
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/tap_zone.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# the tap input registers move into the bank zone's middle band (tap_zone.tcl), and the
+# chains are stitched by location after that (scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # cts

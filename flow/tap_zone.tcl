@@ -16,7 +16,9 @@
 # detailed placer legalizes it there. An inclusive region for the detailed placer was
 # tried first and its legalization had not ended after seven minutes (one minute
 # without it); a region in global placement doubled the wire length (runs/routing.rst).
-# flow/post_place.tcl checks the result after detailed placement.
+# The placement optimizer can pull a register back up toward its pin: after
+# detailed placement, flow/post_place.tcl moves any such register again and legalizes
+# again, up to three times, and then checks the result.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # the macros' row halo, MACRO_ROWS_HALO_Y of flow/config.mk, which the placement
@@ -50,24 +52,32 @@ proc tap_zone_registers { block } {
   return $registers
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
-# the band's top row edge, on the core's row grid, below the north banks' halo
-set top [expr {[tap_zone_band_top $block] - $halo}]
-set top [expr {[$core yMin] + int(floor(double($top - [$core yMin]) / $row_height)) * $row_height}]
-
-set moved 0
-set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [tap_zone_registers $block]] {
-  incr index
-  set box [$inst getBBox]
-  if { [$box yMax] <= $top } {
-    continue
+# moves every tap input register that reaches above the north banks' bottom edge into
+# the band's top rows; returns how many
+proc tap_zone_move { block halo } {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core [$block getCoreArea]
+  # the band's top row edge, on the core's row grid, below the north banks' halo
+  set limit [tap_zone_band_top $block]
+  set top [expr {$limit - $halo}]
+  set top [expr {[$core yMin] + int(floor(double($top - [$core yMin]) / $row_height)) * $row_height}]
+  set moved 0
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [tap_zone_registers $block]] {
+    incr index
+    set box [$inst getBBox]
+    if { [$box yMax] <= $limit } {
+      continue
+    }
+    set height [expr {[$box yMax] - [$box yMin]}]
+    # rows 0 to 29 below the band's top, in a fixed order
+    set row [expr {($index * 7919) % 30}]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {$top - $height - $row * $row_height}]
+    incr moved
   }
-  set height [expr {[$box yMax] - [$box yMin]}]
-  # rows 0 to 29 below the band's top, in a fixed order
-  set row [expr {($index * 7919) % 30}]
-  $inst setLocation [lindex [$inst getLocation] 0] [expr {$top - $height - $row * $row_height}]
-  incr moved
+  puts [format "tap_zone: %d of 1025 tap input registers moved below y %.3f um" $moved [expr {$top / double($dbu)}]]
+  return $moved
 }
-puts [format "tap_zone: %d of 1025 tap input registers moved below y %.3f um" $moved [expr {$top / double($dbu)}]]
+
+tap_zone_move $block $halo

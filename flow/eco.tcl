@@ -17,9 +17,14 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-# the flow's own margins (flow/config.mk)
-set eco_hold_margin $::env(HOLD_SLACK_MARGIN)
-set eco_slew_margin $::env(SLEW_MARGIN)
+# Margins on the extraction, not the flow's. The flow's 21 ps and 34% cover the error of
+# its estimates against extraction (runs/correlation.rst), and here the extraction is read
+# already. With them, the change of 8be6f10 put 381 hold cells and 167 buffers into a
+# database that had no hold violation and two slew violations, and rerouted 2,730 nets.
+# The small margins left cover what the timer here cannot see: the new cells' own nets,
+# which carry no extracted wire until they are routed.
+set eco_hold_margin 5
+set eco_slew_margin 5
 
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -221,10 +226,20 @@ for {set round 0} {$round < 2 && [llength $late]} {incr round} {
 # Setup first, since the registers that moved earlier take setup margin on their input
 # paths, where delay cells for hold can now be sized back to buffers. Hold repair does
 # not spend setup slack, and a last setup pass takes what it leaves.
+# The timer sees a new net without wire, so a buffer that the repair adds looks able
+# to drive any length. The change of 8be6f10 chose HB1xp67 delay cells as such buffers,
+# and once routed they drove 84 to 106 um at up to 598 ps of slew. Slew repair therefore
+# takes no delay cell, and setup repair only sizes and swaps cells, whose nets keep their
+# extracted wires. Hold repair alone uses the delay cells, placed at the pins they hold.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $delay_cells
 repair_design -slew_margin $eco_slew_margin -verbose
-repair_timing -setup -verbose
+set setup_options {-setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose}
+repair_timing {*}$setup_options
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-repair_timing -setup -verbose
+set_dont_use $delay_cells
+repair_timing {*}$setup_options
 
 # new and resized cells are legalised around the cells that stayed
 set changed {}

@@ -266,10 +266,14 @@ scan-timing: $(SCAN_DB)
 # whole sign-off of the final database, then the project's own checks
 .PHONY: signoff
 
+# the sign-off run has a line of its own without $(MAKE), so that make -n does not run it
 signoff: $(FINAL)/6_final.gds
-	signoff run signoff/acq.toml -j 6 --record --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) --no-print-directory xcheck check scan-sim scan-timing layout-check || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/acq.toml -j 6 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	$(MAKE) --no-print-directory xcheck check scan-sim scan-timing layout-check; checks=$$?; \
+	  status=$$(cat $(SIGNOFF_OUT)/full.status); \
+	  echo "signoff run exit $$status, own checks exit $$checks"; \
+	  test "$$status" = 0 -a $$checks -eq 0
 
 # draft route: the router's first iteration only, on 14 threads, as a variant of its own
 # from the globally routed database, for early extracted timing and the violation map;

@@ -46,9 +46,10 @@ while not iterator.at_end():
 if not shown:
     raise SystemExit(f"no layer of {args.metals} found in {args.layers}")
 
+# the picture takes the die's own aspect, since the view's box is square
 view.max_hier()
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).cell.dbbox()
 height = max(200, int(args.width * box.height() / box.width()))
+view.zoom_box(box)
 view.save_image(args.output, args.width, height)
 print(f"wrote {args.output} at {args.width} x {height}, layers {' '.join(sorted(shown))}")

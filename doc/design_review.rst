@@ -213,3 +213,48 @@ The clock structure in the section "Clocks and modes" of the plan, with leaf buf
      - moderate
      - Add the clock tree at full activity during an acquisition, and the workload run's activity, to the drop estimate before the pad pitch is set as a requirement on the DSP top.
      - not yet covered
+
+Tap register placement review
+-----------------------------
+
+The move of the tap input registers from the gaps between the north banks into the bank zone's middle band, after global placement (section "Tap input registers out of the gaps between the north banks" of the routing record), was reviewed against the requirements and the sections "Floorplan", "Bus plan" and "Clocks, resets and modes" of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The port register window is shown only on the tree's and the global route's estimates (tap input registers up to +21.9 ps at SS and +24.0 ps at FF, feedthrough output registers up to +34.3 ps at FF). Before the move, extraction put the tap registers 54.6 ps later than the tree's estimate. If 40% of that gap remained, they would reach 45.8 ps at FF.
+     - serious
+     - Route and extract the placement, and judge the window at both corners on the extraction.
+     - whole sign-off of the final database (make signoff on a clean checkout, 8be6f10 to f39dfd0): port registers within 25.7 ps of the mean at SS, 22.5 at TT and 22.1 at FF; the clock slew at TT fails on a leaf that the move left with the south bank cap_y3 (routing record)
+   * - P2
+     - Wherever a chain passes from its falling-edge flops to its rising-edge ones, the shift path has half a cycle in the flow and in sign-off's functional mode. Stitched by location, the hop from the last bank input register to the first rising-edge flop can be long, and the bank input registers arrive late (34 to 109 ps after the mean on the global route's estimate). ``u_coarse.current[183]/SI``, fed from ``cap_x7/wdata_q[57]``, stayed at -24.6 ps against the 10 ps margin after the global route's repair, with 131 ps of skew against it.
+     - moderate
+     - End each chain's run of falling-edge flops next to its first rising-edge flop, so that the hop is a few um of wire, and report the hops' number and length with the chains.
+     - not yet covered; on the extraction of the same route that endpoint read -15.64 ps, and the engineering change closed it by a threshold-voltage swap
+   * - P3
+     - ``flow/tap_zone_check.tcl`` tests y only, only after detailed placement, and only against the north banks. A register between the south banks, one west of the bank zone, or one that the tree's or the global route's legalization moves back would pass, and CI never runs the check.
+     - moderate
+     - Assert the band's box for every tap register at the end of the tree, the global route and the engineering change as well, and fail those stages when a port register lies beyond the window less the measured estimate error.
+     - not yet covered
+   * - P4
+     - The move fixes y only, so the westward jog to the western columns stays where the placer put it. With the tap pins over the east third, the jog is about 80 um for column 0 against the plan's 40 um, and for a register under its pins it falls on the half-cycle segment to the bank input registers (about 345 ps of 390 ps at SS for column 0's Y bits).
+     - moderate
+     - Give each moved register a target x over its own bank column, so that the jog lies on the input segment, and record the station and the measured jog in the bus plan.
+     - not yet covered
+   * - P5
+     - The 678 moved registers land in the band's top 30 rows under the gaps, about 1,016 um2, which raises the local utilization by about 24 points, next to the north banks' read pins, where the read return capture registers and the moved registers' hold cells also go.
+     - moderate
+     - Report the band's utilization in bins and the global route's congestion over those rows, and choose targets by free capacity, with the Y registers lower in the band.
+     - the global route of 8be6f10 had no overflow; no utilization map was made
+   * - P6
+     - ``flow/tap_zone.tcl`` copies the 1.08 um row halo as a constant, its row choice is a plain sweep by name order, the loop in ``flow/post_place.tcl`` legalizes without the stage's own arguments, and a count error is reported as registers above the banks.
+     - minor
+     - Take the band's top from the rows, choose rows by free capacity, and give the count error its own message.
+     - not yet covered

@@ -3,7 +3,7 @@ Integration notes
 
 roblin-ACQ is a hard block of 524.88 x 90.72 um that sits between the front end on its north edge and the MIMO equalizer on its south edge, one copy per receive channel. It runs on ``clk`` (1.125 GHz) and on the register clock ``pclk`` (125 MHz, asynchronous), has its signal pins on M4 to M7 at the die edge, and takes its supply on the M8 and M9 mesh from the DSP top's pads above it. No signal of the top may cross the block, because its M1 to M7 are routed and its M8 and M9 carry the supply. The timing-correction word that the top needs across the strip goes through the block's own feedthrough.
 
-Figures on this page come from the routed database of variant ``base`` (the flow of commit 5ca3a69), before the engineering change, and each names its run. The final database is the engineering change's, and its sign-off will replace them.
+Figures on this page come from the final database of variant ``eco`` (``make signoff`` on a clean checkout, 8be6f10 to f39dfd0) where they name it, and otherwise from the routed database of variant ``base`` of commit 5ca3a69, before the engineering change. Each names its run.
 
 Views
 -----
@@ -131,33 +131,33 @@ Clocks
      - TT
      - FF
    * - ``clk`` mean arrival, port driven by BUFx4_ASAP7_75t_R
-     - 481.4
-     - 352.7
-     - 281.1
+     - 517.9
+     - 378.8
+     - 301.1
    * - ``clk`` mean arrival, undriven pin
-     - 456.5
-     - 337.9
-     - 271.0
+     - 484.3
+     - 359.2
+     - 288.7
    * - ``clk`` earliest and latest register, undriven pin
-     - 396.2 to 542.0
-     - 298.8 to 416.7
-     - 239.2 to 345.7
+     - 415.3 to 589.5
+     - 313.3 to 457.8
+     - 254.7 to 383.5
    * - ``pclk`` mean arrival, port driven by BUFx4_ASAP7_75t_R
-     - 126.5
-     - 92.9
-     - 74.8
+     - 130.0
+     - 94.4
+     - 74.6
    * - ``pclk`` mean arrival, undriven pin
-     - 104.9
-     - 80.7
-     - 67.0
+     - 103.2
+     - 78.7
+     - 64.4
    * - ``pclk`` earliest and latest register, undriven pin
-     - 96.2 to 113.5
-     - 73.1 to 87.6
-     - 60.0 to 73.6
+     - 97.6 to 110.6
+     - 74.1 to 84.5
+     - 60.4 to 69.3
 
-The mean arrivals with a driven port come from the whole sign-off run on the routed ``base`` database, which drives each port from a BUFx4_ASAP7_75t_R as the specification does. The other rows come from the hand-off build on the same database, in the session of each corner's timing model, from a pin with no driver: the mean arrival as the port budgets count it, and the minimum and maximum clock tree paths (rising edge) that the model carries, with the 5% on-chip variation applied. The driver accounts for the 25 ps (SS) to 10 ps (FF) between the two means. The top's own clock buffer takes the place of that driver, so the means from an undriven pin are the figures to balance against.
+The mean arrivals with a driven port come from the whole sign-off run on the final database, which drives each port from a BUFx4_ASAP7_75t_R as the specification does. The other rows come from the hand-off build on the same final database, in the session of each corner's timing model, from a pin with no driver: the mean arrival as the port budgets count it, and the minimum and maximum clock tree paths (rising edge) that the model carries, with the 5% on-chip variation applied. The driver accounts for the 34 ps (SS) to 12 ps (FF) between the two means. The top's own clock buffer takes the place of that driver, so the means from an undriven pin are the figures to balance against.
 
-Sign-off holds every register on a port within 5% of the period (44.4 ps) of the mean arrival. On the routed ``base`` database the tap input registers arrive up to 59.5 ps after the mean at SS (56.2 ps at TT, 55.2 ps at FF), which stands as an open item of the sign-off. The timing models and the resolved constraints carry the registers' own arrivals, so a top timed with them sees these late registers.
+Sign-off holds every register on a port within 5% of the period (44.4 ps) of the mean arrival. On the final database every port register lies within 25.7 ps of the mean at SS (22.5 ps at TT, 22.1 ps at FF). The timing models and the resolved constraints carry the registers' own arrivals.
 
 The register clock and resets
 -----------------------------
@@ -240,12 +240,12 @@ The block's static drop was judged with each rail fed only at the footprints of 
      - 25.36 and 65.36
      - 24 pads, 144 feed points
 
-The whole sign-off run on the routed ``base`` database drew 134.8 mW at TT and 0.70 V in its workload run, which is 193 mA through each rail, or about 7.4 mA through each ``VDD`` pad and 8.0 mA through each ``VSS`` pad on average. Each capture bank counts 2.0 mW and every other macro 1.0 mW on top of its Liberty power, as the specification states. The block's own static drop on that run is 2.68% of the supply on ``VDD`` (18.7 mV) and 2.31% on ``VSS`` (16.2 mV), against 3% per rail. The drops of the top's grid and of the block add, so the top has 0.32% (2.3 mV) of ``VDD`` and 0.69% (4.8 mV) of ``VSS`` left between its supply and the pads over the block. The drop is static only.
+The whole sign-off run on the final database drew 130.8 mW at TT and 0.70 V in its workload run, which is 187 mA through each rail, or about 7.2 mA through each ``VDD`` pad and 7.8 mA through each ``VSS`` pad on average. Each capture bank counts 2.0 mW and every other macro 1.0 mW on top of its Liberty power, as the specification states. The block's own static drop on that run is 2.11% of the supply on ``VDD`` (14.8 mV) and 1.89% on ``VSS`` (13.2 mV), against 3% per rail. The drops of the top's grid and of the block add, so the top has 0.89% (6.2 mV) of ``VDD`` and 1.11% (7.8 mV) of ``VSS`` left between its supply and the pads over the block. The drop is static only.
 
 Scan
 ----
 
-Full scan has 16 chains, 15 on ``clk`` (chains 0 to 14) and one on ``pclk`` (chain 15), so no chain crosses a clock domain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The flow stitches the chains by location after placement and writes the chain list with the database, so the lengths and polarities below belong to the routed ``base`` database and are taken again from the final one.
+Full scan has 16 chains, 15 on ``clk`` (chains 0 to 14) and one on ``pclk`` (chain 15), so no chain crosses a clock domain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The flow stitches the chains by location after placement and writes the chain list with the database, so the lengths and polarities below are those of the final database.
 
 .. list-table::
    :header-rows: 1
@@ -260,101 +260,101 @@ Full scan has 16 chains, 15 on ``clk`` (chains 0 to 14) and one on ``pclk`` (cha
    * - 0
      - ``clk``
      - 1,036
-     - 292
+     - 451
      - not inverted
-     - ``base``
+     - ``eco``
    * - 1
      - ``clk``
      - 1,038
-     - 276
+     - 133
      - not inverted
-     - ``base``
+     - ``eco``
    * - 2
      - ``clk``
      - 1,039
-     - 76
+     - 47
      - inverted
-     - ``base``
+     - ``eco``
    * - 3
      - ``clk``
-     - 1,038
-     - 42
-     - not inverted
-     - ``base``
+     - 1,039
+     - 43
+     - inverted
+     - ``eco``
    * - 4
      - ``clk``
-     - 1,039
-     - 51
-     - inverted
-     - ``base``
+     - 1,040
+     - 57
+     - not inverted
+     - ``eco``
    * - 5
      - ``clk``
-     - 1,039
-     - 12
-     - inverted
-     - ``base``
+     - 1,038
+     - 24
+     - not inverted
+     - ``eco``
    * - 6
      - ``clk``
-     - 1,040
-     - 21
-     - not inverted
-     - ``base``
+     - 1,039
+     - 43
+     - inverted
+     - ``eco``
    * - 7
      - ``clk``
      - 1,039
-     - 4
+     - 11
      - inverted
-     - ``base``
+     - ``eco``
    * - 8
      - ``clk``
      - 1,039
-     - 24
+     - 31
      - inverted
-     - ``base``
+     - ``eco``
    * - 9
      - ``clk``
      - 1,038
-     - 55
+     - 46
      - not inverted
-     - ``base``
+     - ``eco``
    * - 10
      - ``clk``
      - 1,039
      - 76
      - inverted
-     - ``base``
+     - ``eco``
    * - 11
      - ``clk``
      - 1,038
-     - 119
+     - 163
      - not inverted
-     - ``base``
+     - ``eco``
    * - 12
      - ``clk``
      - 1,039
-     - 241
+     - 198
      - inverted
-     - ``base``
+     - ``eco``
    * - 13
      - ``clk``
      - 1,038
-     - 89
+     - 55
      - not inverted
-     - ``base``
+     - ``eco``
    * - 14
      - ``clk``
      - 1,038
      - 0
      - not inverted
-     - ``base``
+     - ``eco``
    * - 15
      - ``pclk``
      - 266
      - 0
      - not inverted
-     - ``base``
+     - ``eco``
 
-The chains hold 15,843 flops in all. Lengths and polarities are those of the project's scan shift simulation on the routed ``base`` netlist, which shifted a pattern through all 16 chains and saw every bit at ``scan_out`` after exactly its chain's length.
+The chains hold 15,843 flops in all. Lengths and polarities are those of the project's scan shift simulation on the final netlist (``make scan-sim`` in the whole sign-off run), which shifted a pattern through all 16 chains and saw every bit at ``scan_out`` after exactly its chain's length.
 
 Shift runs with ``scan_en`` held at 1 and both clocks at 5 ns (200 MHz). The memories are disabled while ``scan_en`` is 1. Each shift is one pulse of the chain's clock, rising edge first, with the clock low between pulses. ``scan_in`` is applied and ``scan_out`` strobed while the clock is low, because every ``clk`` chain begins with falling-edge flops, and only this phase gives a latency of exactly the flop count (interface description, section Scan). The longest chain has 1,040 flops. Sign-off holds ``scan_en`` constant in each mode, so it must change only while the chains are at rest.
 

@@ -178,3 +178,66 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      -
      -
      - recommends clock wire values 31.0 ohm/um and 0.148 fF/um, hold margin 21 ps, slew margin 34%
+   * - tap input registers held by a region (routing.rst)
+     - 4315253, ffa904e
+     - global placement, stopped
+     - -437, timing-driven placement
+     -
+     - not run
+     - 16.1% of the placer's tiles
+     - not run
+     - wire length 1.198e9 against 5.881e8 dbu without the region
+   * - tap input registers moved into the middle band, clean build, tree (routing.rst)
+     - 8be6f10
+     - tree and repair
+     - -35.75, estimated parasitics (one SI path)
+     -
+     - +14.5 (21 ps margin)
+     -
+     - not run
+     - 530 hold cells; tap registers -27.8 to +16.3 ps of the mean
+   * - same run, global route (routing.rst)
+     - 8be6f10
+     - global route and repair
+     - -24.6 against the 10 ps margin (one SI path)
+     -
+     - +21.0 (21 ps margin)
+     - none
+     - not run
+     - 427 hold cells, 499 slew buffers; every port register within 34.3 ps of the mean
+   * - same run, detailed route (routing.rst)
+     - 8be6f10
+     - routed database (variant base)
+     - -15.64 on extraction, two endpoints
+     - -0.02
+     - +8.85 at FF
+     - none
+     - 0 router violations, 47.5 minutes, 41.9 GB
+     - 788,029 um of wire; port registers within 25.7 ps of the mean
+   * - engineering change with the flow's margins (routing.rst)
+     - 8be6f10
+     - detailed route of the change
+     - -180.98 on extraction after it
+     - -1.14
+     - -18.37 after it
+     -
+     - 0 router violations after 5 iterations
+     - 381 hold cells, 167 buffers; 75 slew violations from HB1xp67 long-wire buffers
+   * - engineering change with its own margins (routing.rst)
+     - 7b982ed
+     - final database (variant eco)
+     - +0.86 on extraction after it
+     - 0.0
+     - +8.75 at FF
+     -
+     - 0 router violations after 3 iterations
+     - one cell resized and one swapped; no slew violation
+   * - whole sign-off of the final database (routing.rst)
+     - make signoff on a clean checkout, 8be6f10 to f39dfd0
+     - final GDS (variant eco)
+     - +0.86, extracted, SS
+     - 0.0
+     - +2.41 at FF
+     - none
+     - drc, lvs and routing pass
+     - SIGNOFF FAIL: clocks only (clock slew 134.2 ps at TT on 62 pins); port skew 25.7 ps

@@ -145,3 +145,75 @@ Gate-level bench with the macro access counts
 ---------------------------------------------
 
 ``signoff run signoff/acq.toml -D variant=base --only gatesim -j 6`` at 2c99fef, on the netlist of the routed base database of 5ca3a69 (the last one finished to a GDS), passed 20 of 20 items in 421 s with the bench of fd6d522, whose macro models count reads and writes and whose latency checks read the macro pins and ports. The counts and latencies therefore hold at gate level on that netlist. The netlist of the rebuilt route has no final database and was not simulated.
+
+Tap input registers out of the gaps between the north banks
+-----------------------------------------------------------
+
+The rebuilt route of a004180 put 674 of the 1,025 tap input registers (``u_capture.beat_data`` and the ``tap_valid`` register ``u_capture.write_beat``) into the gaps between the ``cap_xJ`` banks, which reach the core's north edge, at y 67 to 88 um. Read from its routed database, the clock leaves that feed them hold 20 to 22 sinks each, and many span a bank: ``clknet_leaf_116_clk_regs`` gathers sinks from x 328.4 to 356.6 um, across ``cap_x2`` (x 338.3 to 354.6), and a dozen more leaves span 25 to 30 um in x with a bank between their sinks. The banks block M4, the lowest clock layer, so those leaf nets run around them or over them on M6, and the registers came up to 87.4 ps after the mean arrival on extraction. The architecture puts the tap input register in the bank zone's middle band, between the two bank rows, so the registers were moved there in three ways, each judged on a clean checkout with an empty build folder (``make signoff``):
+
+1. An inclusive region over the middle band (x 263.5 to 522.7 um, y 24.8 to 65.9 um), with the 1,025 registers in its group, before the first global placement (4315253, ffa904e). The global placer, which since its hard-region change places each region with a bin grid of its own, ended its timing-driven run at iteration 412 with 1.198e9 dbu of wire length against 5.881e8 without the region, 16.1% of its routing tiles overflowed against 3.1%, and -437 ps of worst slack. The run was stopped there. On the old placement, the detailed placer with the region had not finished legalizing after seven minutes, against one minute without it.
+2. A move after global placement (5ca30bf): each register above the band goes straight down, at its own x, into one of the band's top 30 rows (8.1 um), in a fixed order, before the chains are stitched by location. The global placement was the same as without the move (5.881e8 dbu), and the detailed placer displaced cells by 0.2 um on average. But the placement optimizer that follows the detailed placer pulled one register back up toward its pin, and the check after placement (``flow/tap_zone_check.tcl``) stopped the run.
+3. The same move, with any register that the optimizer pulls back moved and legalized again after detailed placement, up to three times, before the check (8be6f10).
+
+The third way ran on. In that run, from an empty build folder on a clean checkout of 8be6f10, synthesis took 4.0 minutes and placement 10.7 (global placement 8.6, with the same 5.881e8 dbu of wire length as the run without the move). The move took 678 registers down after global placement, and after detailed placement one more, which the second pass moved and the third found none. Placement repair put in 515 buffers for 234 slew violations (slew margin 34%). The tree took 8.3 minutes. After its repair, with the 10 ps setup and 21 ps hold margins, setup was -35.75 ps at the slow corner on estimated parasitics and hold +14.5 ps at the fast one, and hold repair put in 530 cells for 4,902 endpoints. On the tree's placement estimate the tap input registers lay from -27.8 to +16.3 ps of the mean arrival at SS (534.0 ps), against up to +32.8 ps before the move. The global route took 14.6 minutes with no overflow (M2 45.8%, M3 34.4%, M4 31.5%, M5 11.3%, M6 24.4%, M7 2.0%, 970,658 um). Its repair mended 292 slew violations with 499 buffers and put in 427 hold cells for 422 endpoints. On the global route's estimate (``flow/clock_latency.tcl`` with ``CLOCK_LATENCY_ESTIMATE=global_routing``), every port register lay within 44.4 ps of the mean at both corners: the tap input registers from -18.8 to +21.9 ps at SS and -6.9 to +24.0 ps at FF, the feedthrough's output registers up to +32.8 and +34.3 ps, the farthest.
+
+One setup endpoint stayed at -24.6 ps against the 10 ps margin after the global route's repair, ``u_coarse.current[183]/SI``, a shift path from the falling-edge bank input register ``cap_x7/wdata_q[57]``, where a chain passes from its falling-edge flops to its rising-edge ones. That path has half a cycle, and on the global route's estimate its launch clock came 131 ps after its capture clock (653 against 522 ps at SS): the bank input registers share their leaf nets with the banks' clock pins and lie 34 to 109 ps after the mean of 558.9 ps (their means per bank +44 to +64 ps), while the capturing flop sits behind two clock gates. Sign-off times these SI paths in functional mode as well, where the last sign-off showed them at +48.5 ps and more.
+
+The detailed router on 14 threads took 47.5 minutes with a peak of 41.9 GB and left no violation, with 788,029 um of wire (M2 166,456, M3 222,199, M4 202,016, M5 66,043, M6 121,494, M7 9,819). OpenROAD's extraction of the routed database, read into each corner on its own (``flow/eco_extract.tcl``), showed setup -15.64 ps on two endpoints (``u_coarse.current[183]/SI`` and ``u_capture.beat_data[184]/D`` at -2.69 ps), hold +8.85 ps at the fast corner with no violation, and two slew violations (331.4 ps at the input buffer ``input496`` and 329.7 ps at a hold cell). On that extraction the engineering change found every one of the 1,428 port registers within 25.7 ps of the mean arrival at both corners, so it added no port leaf. The tap input registers, which had reached +87.4 ps on the extraction of the rebuild before the move, therefore meet the window on extraction with 18.7 ps to spare.
+
+The engineering change then mended 173 slew violations against the 34% margin with 167 buffers and 42 resized cells, which also took the two setup endpoints to +0.86 ps and more on its timer, and put in 381 hold cells for the 374 endpoints under the 21 ps margin. 591 cells were new or resized, 107,979 were locked while they were legalized, the wires of 2,730 nets were removed, and the non-default rule came off 234 routed clock nets before the route.
+
+Its detailed route converged, unlike the change of 43b8087: 9,167 violations after the first iteration, then 5, 2, 2 and none, in 21.2 minutes with a peak of 44.0 GB. On the extraction after it, though, setup was -180.98 ps on 28 endpoints, hold -18.37 ps on 3 and 75 pins over the slew limit (worst 598.5 ps), with one capacitance violation. The worst slews sat on the new buffers: ``wire23469``, an HB1xp67 delay cell that the slew repair had put on a long wire, drove 84.3 um of half-perimeter (106 um routed) to ``_110155_/B``. The timer of the change reads the extraction of the old nets and sees a new net without wire, so any buffer looked able to drive it, and the delay cells, allowed since a004180 for hold, were the smallest. The flow's 21 ps and 34% margins, which cover the error of its estimates against extraction, also made the change large on a database that had no hold violation and two slew violations. Sign-off of that database was stopped.
+
+``flow/eco.tcl`` of 7b982ed therefore repairs the extraction with margins of its own, 5 ps of hold and 5% of slew, bars the delay cells from slew and setup repair, and lets setup repair only size and swap cells, whose nets keep their extracted wires. On the same routed database it resized one cell for the one slew violation within 5% and swapped the threshold voltage of one cell, which took ``u_coarse.current[183]/SI`` from -15.64 ps to the timer's +0.86 ps worst slack. No hold violation lay within 5 ps, so no hold cell went in.
+
+The change's list of nets to reroute came out empty (``eco: wires removed from 0 nets``), although two cells changed master, the input register ``cap_x7/wdata_q`` swapped to another threshold voltage and the hold cell ``hold23022`` sized from HB4xp67 to BUFx2. Why the list was empty was not traced. The detailed route found 14 violations in its first iteration and none after its third (three iterations, 21 minutes, 44.0 GB), and sign-off's routing and trace checks passed on the result. On the extraction after the change, setup was +0.86 ps, hold +8.75 ps, and no slew or capacitance violation was left.
+
+Whole sign-off of the final database
+------------------------------------
+
+``make signoff`` then ran ``signoff run signoff/acq.toml -j 6 --record`` on the final database of variant ``eco`` (the clean checkout, at f39dfd0 for the sign-off configuration and its empty pending list). A first sign-off of the same database, with the pending rows of the last whole sign-off, was stopped after 30 minutes, once it had shown that nothing failed under the setup, hold, slew and port-buffer rows. The whole run took 39 minutes::
+
+    SIGNOFF FAIL acq (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/TT: 134.19 ps (at most 60), cap_x3/wdata_q[27]$_DFF_N_/CLK; 62 of 15843 pins over
+    port_skew/func/SS/clk 0.025746 ns (at most 0.04444), u_search.square_terms[80]$_DFF_P_/CLK at 0.4922, mean 0.5179
+    setup/func/SS 0.000857 ns, u_coarse.current[113]$_SDFF_PP1_/QN to u_coarse.product_imag[119]$_DFF_P_/D
+    hold/func/FF 0.002409 ns, tap_data[197] to u_capture.beat_data[197]$_DFF_P_/D
+
+The lock was not compared, because the clean checkout lies outside the folder that holds the specification's lock. The run in the project's own checkout compared it and passed (``signoff lock``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Last whole sign-off (routed base of 5ca3a69)
+     - This run (final database)
+   * - setup at SS, worst (ps)
+     - -1.16
+     - +0.86
+   * - hold at FF, worst (ps)
+     - -8.96 (13 endpoints)
+     - +2.41
+   * - port registers from the mean, SS / TT / FF (ps)
+     - 59.5 / 56.2 / 55.2
+     - 25.7 / 22.5 / 22.1
+   * - data slew, worst at SS (ps)
+     - 326.6 (3 pins over)
+     - 299.9
+   * - clock slew at TT (ps)
+     - 61.1 (1 pin)
+     - 134.2 (62 pins)
+   * - chain inputs without a buffer
+     - 10
+     - 0
+   * - static drop, VDD / VSS
+     - 2.68% / 2.31%
+     - 2.11% / 1.89%
+   * - power at TT (mW)
+     - 134.8
+     - 130.8
+   * - wire (um)
+     - 774,272
+     - 788,031
+
+The clock slew miss comes from one leaf, ``clknet_leaf_125_clk_regs`` (BUFx8, 53.4 fF). It clocks 16 falling-edge input registers of the south bank ``cap_y3`` that the global placer had put in the gap between the north banks ``cap_x3`` and ``cap_x4`` (y 69 to 74 um), beside the tap input registers that were there before the move, and the macro clock pin of ``cap_y3`` at y 24 um, because ``flow/post_cts.tcl`` puts each macro's clock pin on the leaf that clocks most of its input registers. The move after global placement takes only the tap input registers. The cause to remove next is in placement: the bank input registers held at their own macro's pins, or the tap input registers kept out of the gaps during global placement so that the placer does not pull the bank registers there. Neither was run.

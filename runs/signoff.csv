@@ -3,17 +3,20 @@ acq,acquisition_overhead_cycles,674
 acq,bench_acquisition_cycles,8866
 acq,bench_feedthrough_cycles,3
 acq,bench_parallel_lags,2
-acq,cell_area_um2,16013.3
+acq,bench_read_return_cycles,5
+acq,bench_result_cycles,2
+acq,bench_tap_cycles,2
+acq,cell_area_um2,15967.6
 acq,core_area_um2,44976.4
 acq,die_area_um2,47617.1
 acq,excepted_endpoints,679
 acq,exceptions,13
 acq,feedthrough_cycles,3
-acq,hold_slack_ns,-0.00896
+acq,hold_slack_ns,0.002409
 acq,max_delays_ns,0.888
 acq,period_ns,0.8888
-acq,power_mw,134.806
-acq,setup_slack_ns,-0.00116
+acq,power_mw,130.821
+acq,setup_slack_ns,0.000857
 acq,synth_cells,97376
 acq,timed_endpoints,66626
-acq,wire_length_um,774272
+acq,wire_length_um,788031

@@ -4,32 +4,32 @@ roblin-ACQ is the dual-polarization acquisition engine of one receive channel of
 
 ![routed layout](runs/routed-layout.png)
 
-The picture is the routed layout, metals M2 to M9 (variant `base`, before the engineering change): the sixteen capture banks in two rows on the east half, the sum arrays and the reference memory in the west half, the power mesh over all.
+The picture is the final routed layout, metals M2 to M9 (variant `eco`, the engineering change on the flow's route, built with commit 7b982ed): the sixteen capture banks in two rows on the east half, the sum arrays and the reference memory in the west half, the power mesh over all.
 
 ## Status
 
-The design has not been signed off. The RTL is frozen as it has stood since commit d1f0f9c, with an outline of 524.88 x 90.72 um (core 520.56 x 86.40 um) that gives 49.9% utilization on the globally placed database. The last whole `signoff run` was made on the routed GDS of variant `base` built with the flow of commit 5ca3a69 (run at a9a7201 with `-D variant=base --record`): SIGNOFF FAIL, 25 checks passed and slack, clocks and electrical failed, by the figures below. Every miss stands in signoff/pending with its cause.
+The design is not signed off: the whole sign-off of the final database ended in SIGNOFF FAIL with 26 checks passed and one failed, clocks, on the slew of 62 clock pins at the typical corner. Every other check passed, setup, hold, port skew, data slew, port buffers, DRC, LVS and drop among them. The RTL is frozen as it has stood since commit d1f0f9c, with an outline of 524.88 x 90.72 um (core 520.56 x 86.40 um) that gives 50.0% utilization on the globally placed database (49.9% before the tap input registers moved).
 
-Since then the flow puts a buffer at every chain input, repairs hold with delay cells as well as buffers (the tree's hold cells fell from 7,279 to 344), repairs slew 30% under the limit, and builds smaller clock leaves. Rebuilt from placement at 43b8087, it routed clean (57.5 minutes, 770,212 um of wire), but on extraction the tap input registers arrived up to 87.4 ps after the mean. The engineering change (`make eco`) gave the late port registers new leaf buffers and brought them to 66.2 ps, but its detailed route stalled at 1,117 violations on the gated subtrees' root nets, and its database missed setup, hold and slew (runs/routing.rst). No final database has been judged since the last whole sign-off. The cause left for the port register window is the placement of the tap input registers in the gaps between the north capture banks, which reach the core's north edge, so that their clock nets detour around the banks. It is to be removed in the floorplan. Figures come from the runs named in the last column and are listed in runs/.
+The run was `make signoff` on a clean checkout with an empty build folder: synthesis to the routed database at commit 8be6f10, the engineering change and the GDS at 7b982ed (the first change, with the flow's margins, broke slew and setup and was redone), and `signoff run signoff/acq.toml --record` with the project's own checks at f39dfd0, whose sign-off configuration and pending list are those of this commit. The own checks all passed: four-state simulation, floorplan and scan, scan shift simulation, shift timing at SS and FF, and the layout check. The tap input registers now move from the gaps between the north capture banks into the bank zone's middle band after global placement, which put every port register within 25.7 ps of the mean clock arrival on extraction, against 87.4 ps before. The flow's margins come from the correlation record, and the engineering change repairs the extraction with small margins of its own and no delay cell outside hold repair (runs/routing.rst). Figures come from the runs named in the last column and are listed in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.125 GHz (888.8 ps) at SS with OCV, hold at every corner | setup -1.16 ps at SS on 1 of 33,094 endpoints; hold -8.96 ps at FF on 13 scan-input endpoints; every other mode and corner met | whole sign-off, routed base |
-| Port registers | within 5% of the period (44.4 ps) of the mean clock arrival | 59.5 ps at SS, 56.2 at TT, 55.2 at FF (tap input registers late) | whole sign-off, routed base |
-| Slew | 320 ps data, 60 ps clock at TT | 3 data pins over (worst 326.6 ps at SS); one clock pin 61.1 ps at TT | whole sign-off, routed base |
+| Main clock | 1.125 GHz (888.8 ps) at SS with OCV, hold at every corner | met in both modes at every corner: setup +0.86 ps at SS, hold +2.41 ps at FF (both functional) | whole sign-off, final database |
+| Port registers | within 5% of the period (44.4 ps) of the mean clock arrival | 25.7 ps at SS, 22.5 at TT, 22.1 at FF, 0 of 1,244 over | whole sign-off, final database |
+| Slew | 320 ps data, 60 ps clock at TT | data within limit (worst 299.9 ps at SS); clock 134.2 ps at TT on 62 of 15,843 pins, open | whole sign-off, final database |
 | Parallel lags | 2 to 6, nearest 50,000 cells | 2 (101,377 cells after synthesis, every value above 50,000) | synthesis, runs/first-synthesis.rst |
 | Acquisition beyond the fine search | at most 1,100 cycles | 674 cycles (8,866 at LENGTH 64, LAGS 2) | bench, and the goal in the whole sign-off |
 | Feedthrough | at most 3 cycles pin to pin | 3 | bench, and the goal in the whole sign-off |
-| Bus latencies | the bus plan's latency table | tap 2, read return 5 (the plan had 3), feedthrough 3, result 2 cycles | RTL bench of fd6d522, all ten runs |
-| Utilization | 50% at RTL freeze | 49.9% on the globally placed database | `make check` on the placement of 55421e7 |
-| Static IR drop | 3% per rail | 2.68% (18.7 mV) at the pad plan, 134.8 mW | whole sign-off, routed base |
-| SLVT share | at most 25% of cells | 0.33% (359 of 110,399) | `flow/check_layout.py` on the routed base |
-| Scan | 16 chains shift | every bit out after its chain's length, 16 chains, 15,843 flops | `tests/scan/scan_sim.py` on the routed base |
-| DRC, LVS, routing | sign-off | pass (DRC on 106 of 530 windows; LVS by trace, the kit has no deck) | whole sign-off, routed base |
-| Coverage | 90% of lines and branches | 100% of lines (851), 99.6% of branches (254 of 255) | whole sign-off, routed base |
-| Mutants | 26 of 30 general, 14 of 20 control | 30 of 30 general (100%), 19 of 20 control (95%) with the macro access counts; 28 of 30 before them | `signoff run --only coverage,mutants` on the bench of fd6d522; whole sign-off, routed base |
+| Bus latencies | the bus plan's latency table | tap 2, read return 5 (the plan had 3), feedthrough 3, result 2 cycles | RTL bench of fd6d522, all ten runs; gate-level bench in the whole sign-off |
+| Utilization | 50% at RTL freeze | 50.0% on the globally placed database | `make check` in the whole sign-off run |
+| Static IR drop | 3% per rail | 2.11% (14.8 mV) on VDD and 1.89% on VSS at the pad plan, 130.8 mW | whole sign-off, final database |
+| SLVT share | at most 25% of cells | 0.30% of 108,022 cells | `make layout-check` on the final database |
+| Scan | 16 chains shift | every bit out after exactly its chain's length, 16 chains, 15,843 flops, 34,806 shifts | `make scan-sim` on the final netlist |
+| DRC, LVS, routing | sign-off | pass (LVS by trace, the kit has no deck), 0 router violations, 788,031 um of wire | whole sign-off, final database |
+| Coverage | 90% of lines and branches | 100% of lines (851), 99.6% of branches (254 of 255) | whole sign-off, final database |
+| Mutants | 26 of 30 general, 14 of 20 control | 30 of 30 general (100%), 19 of 20 control (95%) | whole sign-off, final database |
 
-Open items stand in signoff/pending with their figures. A clean-clone dry run of .ci/run on commit b66f61c passed in 19.2 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with its checks).
+The one open item, the clock slew at the typical corner, stands in signoff/pending with its cause: one clock leaf also clocks the south bank cap_y3 and 16 of its input registers, which the global placer had left in a gap between the north banks, and the move of the tap input registers does not take them. Release 1.0 is not stated, since the design is not signed off. `make handoff` built and read back all 12 hand-off views from the final database (doc/integration.rst). A clean-clone dry run of .ci/run on commit b66f61c passed in 19.2 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with its checks).
 
 ## Layout of the repository
 

@@ -331,6 +331,82 @@ The same report on the routed database (variant ``base``, the tree of 8629ca7 wi
 
 The return station to the sample window misses by 1.2 ps on this extraction (sign-off's own extraction gives the same path at -1.16 ps, the only setup miss of the run). The sample window to the lanes keeps 34.2 ps, the tap's half-cycle entry into the bank input registers 40.7 ps, and every other segment more than 80 ps. Most of the wire of the read return from the capture registers to the return station runs on M6 (35.8 of 76.9 mm), and the tap's pin wiring spreads over M3 to M6.
 
+Routed segments of the final database
+-------------------------------------
+
+The same report on the final database (variant ``eco``), with the extraction of the flow's final report, from ``make layout-check`` in the whole sign-off run of the clean checkout (8be6f10 to f39dfd0). Worst slack is setup at the slow corner. The report gives no hold slack per segment, and sign-off's hold on the whole database was +2.41 ps at FF (``tap_data[197]`` to ``u_capture.beat_data[197]``, on the tap input segment).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Segment
+     - Repeaters
+     - Worst slack (ps)
+     - Routed length by layer (um)
+   * - tap pins to tap input register
+     - 2,252
+     - 32.2
+     - M2 4827, M3 12260, M4 12183, M5 17992, M6 13781, M7 4650
+   * - tap input register to bank input registers (half cycle)
+     - 1,239
+     - 47.3
+     - M2 3739, M3 16256, M4 8942, M5 9455, M6 3185, M7 944
+   * - tap input register to coarse unit
+     - 963
+     - 249.5
+     - M2 4299, M3 14071, M4 18317, M5 8190, M6 8595, M7 1095
+   * - read request to bank address station
+     - 26
+     - 353.3
+     - M2 64, M3 59, M4 542, M5 160, M6 1759, M7 51
+   * - bank address station to bank address registers (half cycle)
+     - 15
+     - 89.4
+     - M2 204, M3 612, M4 341, M5 60, M6 317, M7 13
+   * - banks to read capture registers
+     - 0
+     - 449.4
+     - M2 2687, M3 2978, M4 7835, M5 4080, M6 10634, M7 611
+   * - read capture registers to return station
+     - 691
+     - 79.0
+     - M2 6524, M3 6593, M4 20173, M5 8120, M6 46045, M7 1442
+   * - return station to sample window
+     - 349
+     - 57.4
+     - M2 4325, M3 4961, M4 10178, M5 578, M6 3240, M7 12
+   * - sample window to lanes
+     - 794
+     - 35.9
+     - M2 9118, M3 10398, M4 13311, M5 1313, M6 588, M7 24
+   * - ft_in pins to south station
+     - 82
+     - 45.8
+     - M2 877, M3 299, M4 627, M5 190, M6 685, M7 10
+   * - south station to north station
+     - 85
+     - 361.6
+     - M2 304, M3 930, M4 1371, M5 1554, M6 1138, M7 202
+   * - north station to ft_out pins
+     - 71
+     - 163.4
+     - M2 327, M3 181, M4 513, M5 150, M6 531, M7 41
+   * - sum arrays to result register
+     - 0
+     - 456.5
+     - M2 1159, M3 1088, M4 1073, M5 691, M6 4945
+   * - result register to res pins
+     - 284
+     - 179.2
+     - M2 472, M3 653, M4 327, M5 375, M6 115, M7 183
+   * - res_ready pin to search unit
+     - 3
+     - 89.7
+     - M2 3, M3 63, M4 1, M5 7, M6 88, M7 0
+
+Every segment meets setup. The tap's pin segment keeps 32.2 ps, against 92.9 ps on the base database, since the tap input registers now lie 25 to 33 um below the pin row in the bank zone's middle band. The sample window to the lanes keeps 35.9 ps, the feedthrough's pin segment 45.8 ps, the tap's half-cycle entry into the bank input registers 47.3 ps, and the return station to the sample window, the miss of the base database, 57.4 ps.
+
 Layers
 ------
 

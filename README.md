@@ -29,7 +29,7 @@ The run was `make signoff` on a clean checkout with an empty build folder: synth
 | Coverage | 90% of lines and branches | 100% of lines (851), 99.6% of branches (254 of 255) | whole sign-off, final database |
 | Mutants | 26 of 30 general, 14 of 20 control | 30 of 30 general (100%), 19 of 20 control (95%) | whole sign-off, final database |
 
-The one open item, the clock slew at the typical corner, stands in signoff/pending with its cause: one clock leaf also clocks the south bank cap_y3 and 16 of its input registers, which the global placer had left in a gap between the north banks, and the move of the tap input registers does not take them. Release 1.0 is not stated, since the design is not signed off. `make handoff` built and read back all 12 hand-off views from the final database (doc/integration.rst). A clean-clone dry run of .ci/run on commit b66f61c passed in 19.2 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with its checks).
+The one open item, the clock slew at the typical corner, stands in signoff/pending with its cause: one clock leaf also clocks the south bank cap_y3 and 16 of its input registers, which the global placer had left in a gap between the north banks, and the move of the tap input registers does not take them. Release 1.0 is not stated, since the design is not signed off. `make handoff` built and read back all 12 hand-off views from the final database (doc/integration.rst). A clean-clone dry run of .ci/run on commit 71ea14e, with an empty HOME, passed in 18.5 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with the move of the tap input registers and its checks).
 
 ## Layout of the repository
 

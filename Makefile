@@ -73,7 +73,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.py flow/pdn.tc
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/tap_zone.tcl flow/tap_zone_check.tcl flow/scan_stitch.tcl flow/post_place.tcl $(SETTINGS)/placement.mk
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/balance_gates.tcl $(SETTINGS)/cts.mk
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/balance_gates.tcl $(SETTINGS)/cts.mk
 	$(ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/pre_grt.tcl $(SETTINGS)/routing.mk

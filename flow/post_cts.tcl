@@ -36,6 +36,9 @@ foreach entry $::acq_macro_clocks {
   puts "post_cts: $name clock on $best with $best_count of [::tcl::mathop::+ {*}[dict values $count]] input registers (was $root)"
 }
 
+# each macro's clock pin on a buffer of its own, and far registers to a nearer leaf
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # gated branches raised to the ungated registers, and the chain heads lifted to the mean
 source [file join [file dirname [info script]] balance_gates.tcl]
 

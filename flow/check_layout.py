@@ -499,6 +499,12 @@ def check_clocks(block, timing, tcl, arguments):
             continue
         arrivals[clock].append(value)
 
+    # each macro on a leaf buffer of its own, timed against its wrapper's input registers
+    inputs_of = {}
+    for inst in block.getInsts():
+        name = plain(inst.getName())
+        if "/" in name and fnmatch.fnmatchcase(name.split("/", 1)[1], "*_q*") and inst.findITerm("CLK"):
+            inputs_of.setdefault(name.split("/", 1)[0], []).append(inst)
     macro_arrivals = []
     pairs = []
     for macro in macros:
@@ -509,14 +515,18 @@ def check_clocks(block, timing, tcl, arguments):
             continue
         macro_arrivals.append(value)
         wrapper = plain(macro.getName()).rsplit("/", 1)[0]
-        registers = []
-        for load in iterm.getNet().getITerms():
-            inst = load.getInst()
-            if fnmatch.fnmatchcase(plain(inst.getName()), f"{wrapper}/*_q*") and load.getMTerm().getName() == "CLK":
-                registers.append(latency(load, bool(FALLING.match(inst.getMaster().getName())), "clk"))
+        net = iterm.getNet()
+        others = [load for load in net.getITerms() if load.getInst() != macro and not load.isOutputSignal()]
+        drivers = [load.getInst() for load in net.getITerms() if load.isOutputSignal()]
+        if others or len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("BUF"):
+            fail(f"{corner}: macro {wrapper} is not alone on a leaf buffer, its clock net {net.getName()}"
+                 f" has {len(others)} other sinks")
+            continue
+        registers = [latency(inst.findITerm("CLK"), bool(FALLING.match(inst.getMaster().getName())), "clk")
+                     for inst in inputs_of.get(wrapper, [])]
         registers = [item for item in registers if item is not None]
         if not registers:
-            fail(f"{corner}: macro {wrapper} shares its clock net with none of its input registers")
+            fail(f"{corner}: macro {wrapper} has no clocked input register")
             continue
         pairs.append((wrapper, value, min(registers), max(registers), len(registers)))
 
@@ -545,11 +555,11 @@ def check_clocks(block, timing, tcl, arguments):
     for wrapper, macro, low, high, count in pairs:
         spread = max(abs(macro - low), abs(macro - high))
         worst = max(worst, spread)
-        print(f"@ {corner} macro {wrapper}: rising edge at {macro:.1f} ps, {count} input registers on its net"
+        print(f"@ {corner} macro {wrapper}: rising edge at {macro:.1f} ps, {count} input registers"
               f" at {low:.1f} to {high:.1f} ps, {low - macro:+.1f} to {high - macro:+.1f} ps from the macro")
     if pairs:
-        print(f"@PASS {corner}: {len(pairs)} macros share a clock net with their input registers,"
-              f" worst skew {worst:.1f} ps")
+        print(f"@PASS {corner}: {len(pairs)} macros each alone on a leaf buffer,"
+              f" worst skew to their input registers {worst:.1f} ps")
         if arguments.max_macro_skew is None:
             print(f"@ {corner}: no bar applies to macro skew; the plan gives the macro hold half a cycle of margin"
                   " and states no skew")

@@ -92,7 +92,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SETTINGS)/final.mk
 
 eco: $(FINAL)/5_route.odb
 
-ECO = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SCRIPTS=$(CURDIR)/flow
+# Clock leaves whose register clock slew on the extraction exceeds this, in ps at the
+# slow corner, get a stronger buffer. SS read 1.14 times TT on the leaf that sign-off
+# found at 60.3 ps at TT on the route of 1e27efa, so 60 ps at SS aims at about 53 ps
+# at TT, under the 54 ps aim.
+ECO_CLOCK_SLEW_PS := 60
+
+ECO = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SCRIPTS=$(CURDIR)/flow ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 $(FINAL)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl
 	@mkdir -p $(FINAL)
@@ -100,6 +106,7 @@ $(FINAL)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl f
 	cp $(RESULTS)/5_route.odb $(FINAL)/5_4_eco_input.odb
 	cp $(RESULTS)/5_route.sdc $(FINAL)/5_4_eco_input.sdc
 	cp $(RESULTS)/5_route.sdc $(FINAL)/5_route.sdc
+	cp $(REPORTS)/5_route_drc.rpt $(FINAL)/5_4_eco_input_drc.rpt
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	  ECO_DB=5_4_eco_input.odb ECO_SDC=5_4_eco_input.sdc ECO_SPEF=5_4_eco_before run
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run

@@ -223,6 +223,63 @@ for {set round 0} {$round < 2 && [llength $late]} {incr round} {
     $round $moved $added [llength $late] $eco_skew_ps $farthest]
 }
 
+# Clock leaves over the slew aim on the extraction get a stronger buffer: the SLVT
+# flavour of their own size, which keeps the footprint, or else a BUFx12 or BUFx16f,
+# the first that meets the aim. On the route of 1e27efa one leaf, whose registers lie
+# on both sides of the bank cap_x3, reached 60.3 ps at TT in sign-off against the
+# 60 ps limit. The swap comes before the repairs, so that hold is repaired with the
+# faster leaf in place.
+proc eco_register_clock_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set eco_clock_slew_ps $::env(ECO_CLOCK_SLEW_PS)
+set swapped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst [eco_register_clock_slew $net]
+  set master [[$driver getMaster] getName]
+  if {$worst <= $eco_clock_slew_ps || ![regexp {^(BUF\S+)_ASAP7_75t_[LR]$} $master -> size]} {
+    continue
+  }
+  set best $master
+  set best_slew $worst
+  foreach candidate [list ${size}_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_L] {
+    replace_cell [$driver getName] $candidate
+    set slew [eco_register_clock_slew $net]
+    if {$slew < $best_slew} {
+      set best $candidate
+      set best_slew $slew
+    }
+    if {$slew <= $eco_clock_slew_ps} {
+      break
+    }
+  }
+  replace_cell [$driver getName] $best
+  puts [format "eco: clock net %s, register clock slew %.1f ps at the slow corner, %s to %s, %.1f ps" \
+    [$net getName] $worst $master $best $best_slew]
+  incr swapped
+}
+puts "eco: $swapped clock leaf buffers changed, aim $eco_clock_slew_ps ps at the slow corner"
+
 # Setup first, since the registers that moved earlier take setup margin on their input
 # paths, where delay cells for hold can now be sized back to buffers. Hold repair does
 # not spend setup slack, and a last setup pass takes what it leaves.
@@ -306,6 +363,62 @@ dict for {name flag} $rerouted {
   }
 }
 puts "eco: wires removed from $destroyed nets"
+
+# The flow's own route can end with a violation that none of its later iterations
+# mends: on the route of 1e27efa, one M2 spacing between the read data net
+# bank_rdata[680] and the edge of the bank cap_y2, at the bank's pin, for 55
+# iterations. Each net that the route's report names, and each net on a pin of a named
+# cell within 2 um of the marker, is routed again with the change's nets.
+set handle [open $::env(RESULTS_DIR)/5_4_eco_input_drc.rpt]
+set drc_report [read $handle]
+close $handle
+set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc_report]
+if {[llength $markers] / 6 != [regexp -all {violation type:} $drc_report]} {
+  error "eco: could not read every marker of the route's violation report"
+}
+set reach [expr {2 * $dbu}]
+set drc_nets 0
+foreach {all sources x1 y1 x2 y2} $markers {
+  set low_x [expr {round($x1 * $dbu) - $reach}]
+  set low_y [expr {round($y1 * $dbu) - $reach}]
+  set high_x [expr {round($x2 * $dbu) + $reach}]
+  set high_y [expr {round($y2 * $dbu) + $reach}]
+  set names {}
+  # split by whitespace alone, since the names keep their backslashes
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      lappend names $name
+    } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: the route's violation report names $name, which is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set box [$iterm getBBox]
+        if {[$iterm getNet] eq "NULL" || [$box xMax] < $low_x || [$box xMin] > $high_x
+            || [$box yMax] < $low_y || [$box yMin] > $high_y} {
+          continue
+        }
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the route's violation report names net $name, which is not in the database"
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr drc_nets
+    }
+    puts "eco: $name routed again for the route's violation at ($x1, $y1)"
+  }
+}
+puts "eco: wires removed from $drc_nets nets of [expr {[llength $markers] / 6}] violations of the route"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 

@@ -182,7 +182,7 @@ The clock structure in the section "Clocks and modes" of the plan, with leaf buf
      - The fakeram7 Liberty gives the macro clock pin 25 fF, as much as 54 register clock pins, and the leaf rule counts registers only. A 128x64 bank has 73 input pins (7 address, 64 data, write and chip enable), so its falling-edge registers fill at least four leaves and no single leaf net is theirs. The leaf that takes the macro with 20 registers and 130 um of wire carries 53 fF. Its BUFx12 gives 63.3 ps at the registers at SS, above the limit, and a delay of 56.8 ps against 45.3 ps for a 28 fF leaf, so the macro is clocked 11.5 ps late, which comes out of the read return's 600 ps.
      - moderate
      - Give each macro clock pin a leaf buffer of its own, driven from the parent net of its input registers' leaves and balanced with them. The half-cycle hold margin at the macro pins does not depend on sharing a leaf. Count a macro pin at its capacitance in the leaf limit.
-     - not yet covered
+     - partly, by 1e27efa. Each macro has a leaf buffer of its own, beside the nearest leaf buffer of its tree rather than on the parent of its input registers' leaves (clock leaf review, Q2). In the first whole sign-off of 1e27efa no leaf that had carried a macro was over the clock slew limit, against nine before.
    * - K5
      - The plan does not define the mean that the port budgets and the 44.4 ps window count from. The wrappers hold at least 1,378 falling-edge registers (73 for each 128x64 bank, 42 for each 256x32 macro), whose active edge arrives half a period later. Counted with 20,000 rising-edge registers, for example, they move the mean by 1,378 x 444.4 / 21,378 = 28.6 ps, and a register on the rising-edge mean reads 28.6 ps early. With the 5% derate the early and late arrivals of one register differ by a tenth of the insertion delay, 30 ps for a 300 ps tree, against the 6.4 ps between the 38 ps threshold and the limit.
      - moderate
@@ -257,4 +257,69 @@ The move of the tap input registers from the gaps between the north banks into t
      - ``flow/tap_zone.tcl`` copies the 1.08 um row halo as a constant, its row choice is a plain sweep by name order, the loop in ``flow/post_place.tcl`` legalizes without the stage's own arguments, and a count error is reported as registers above the banks.
      - minor
      - Take the band's top from the rows, choose rows by free capacity, and give the count error its own message.
+     - not yet covered
+
+Clock leaf review
+-----------------
+
+The clock leaf change of 1e27efa (``flow/clock_leaves.tcl``, its call in ``flow/post_cts.tcl``, and the south bank input registers added to ``flow/tap_zone.tcl`` and ``flow/tap_zone_check.tcl``) was reviewed against the requirements and the sections "Floorplan", "Bus plan" and "Clocks, resets and modes" of the plan, by reading the scripts, the Liberty and LEF views and the tree log, with no flow session. The figures in the last column come from the whole sign-off runs named in the routing record, section "Clock leaves and macro clock buffers".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covering run
+   * - Q1
+     - A macro's own buffer copies the cell of the nearest leaf, which may be a BUFx4. A BUFx4 driving the 25 fF clock pin and 34 um of wire gives about 62 ps at TT. The script's slew figure leaves the macro clock pins out, so such a pin would first show at sign-off.
+     - moderate
+     - Give every macro a fixed BUFx8 or BUFx12 at its clock pin, and count the macro pins in the figure.
+     - not yet covered. Sign-off's clock slew check counts the 15,843 register clock pins only, and its data slew check (320 ps) passed on every pin.
+   * - Q2
+     - The macro's buffer hangs on the parent of the leaf nearest its pin, which may lie under another branch than the macro's input registers. Nothing bounds the macro's arrival against its input registers (the half-cycle path into the macro) or against the registers that capture its read data.
+     - moderate
+     - Drive the buffer from the parent of the leaf with most of the macro's input registers, and fail the flow when the macro lies beyond a stated bound from its input and output registers.
+     - partly. The layout check reports each macro against all of its input registers (worst 43.7 ps at FF on the tree's estimate of 1e27efa) with no bar, and sign-off's setup and hold passed.
+   * - Q3
+     - A move shifts the latency of every register on both leaves, a receiving leaf may reach 24 sinks on a buffer sized for 20, and port registers are moved with no check of the 44.4 ps window after the move.
+     - moderate
+     - Accept only a leaf under the same parent or grandparent, and check the port registers against the window after the moves.
+     - the first whole sign-off of 1e27efa: port registers within 36.2 ps of the mean at SS (25.7 ps before the change), under the 38 ps aim. No check in the flow.
+   * - Q4
+     - The 30 um radius ignores the banks. A register and a leaf buffer on either side of a north bank qualify, which rebuilds the detour around the bank that the tap register move removed.
+     - moderate
+     - Reject a leaf when the box between the register and the leaf buffer overlaps a macro and its halo.
+     - not yet covered. The leaf that sign-off found at 60.3 ps on the first run spans ``cap_x3`` (registers at x 360 to 362 um and 383 to 400 um, the bank at 365 to 382 um); the engineering change gives such a leaf a stronger buffer.
+   * - Q5
+     - ``flow/clock_leaves.tcl`` cannot fail. A register that finds no leaf is listed, and an estimate over 60 ps is printed, not raised.
+     - minor
+     - Fail on a register or macro pin over a stated bound on the estimate, or on any register left, and show the failure once on the tree without the moves.
+     - not yet covered
+   * - Q6
+     - The south bank input registers move into the band's top rows, 54 to 92 um from their own bank's data pins, so the half-cycle path into the macro carries the band crossing.
+     - moderate
+     - Move them into the band's bottom rows above their own bank, at the x of its pin edge.
+     - not yet covered. Sign-off's setup passed (+3.2 ps at SS on the first run, on a feedthrough input).
+   * - Q7
+     - ``flow/tap_zone_check.tcl`` still tests only the height against the north banks, and the input registers of the north banks, the reference and the sum arrays are not checked at all.
+     - minor
+     - Bound the distance of every wrapper input register from its own macro's pin edge, for all 21 macros.
+     - not yet covered
+   * - Q8
+     - The second and third passes after detailed placement use the same rows (the offset stops at two passes), and nothing asserts that the deepest row stays above the south banks and their halo.
+     - minor
+     - Deepen each pass as stated, and fail when the deepest row falls below the south banks' top plus the halo.
+     - not yet covered. The run of 1e27efa needed one pass after detailed placement.
+   * - Q9
+     - Registers moved after the chains are stitched leave longer scan wires to their neighbours.
+     - minor
+     - Stitch again after the last pass, or list the moved registers with their scan wire length.
+     - partly. Shift timing and the scan shift simulation passed on the first run of 1e27efa, and sign-off's shift hold passed.
+   * - Q10
+     - Comments in ``flow/pre_cts.tcl``, ``flow/post_cts.tcl`` and the tree section of ``flow/config.mk`` still say that each macro joins its input registers' leaf, and ``flow/tap_zone.tcl`` names the tap input registers as the source of all bank input registers, although the address, write enable and part of the chip enable come from elsewhere.
+     - minor
+     - Reword the comments.
      - not yet covered

@@ -101,7 +101,7 @@ A 888.8 ps cycle at SS leaves about 600 ps of logic between registers once clock
 
 Clock gates (``acq_clock_gate``, an ICGx1 with its test enable on ``scan_en``) switch off the coarse unit, each fine lane and the search pipeline when idle. Each gate's enable includes the synchronized reset and the flush, so that the gated registers see both.
 
-The ``clk`` port enters at the middle of the north edge. The register tree is an H-tree whose first level is a trunk along the strip, east and west of the root, with vertical and horizontal levels below it down to regions of about 63 x 22 um. The clock gates sit at the level of the registers they feed: each gate with more than about 150 sinks is split by location before the tree into copies that share its enable, and the tree is built above the copies. Each macro's clock pin hangs on the leaf net of its own falling-edge input registers, so that a macro is clocked with the registers that drive its pins. The buffers are LVT, up to x12, and the clock nets are routed from M4 up. A leaf buffer drives at most 20 registers within 40 um, which keeps the clock slew at the registers under the 60 ps limit at TT with margin.
+The ``clk`` port enters at the middle of the north edge. The register tree is an H-tree whose first level is a trunk along the strip, east and west of the root, with vertical and horizontal levels below it down to regions of about 63 x 22 um. The clock gates sit at the level of the registers they feed: each gate with more than about 150 sinks is split by location before the tree into copies that share its enable, and the tree is built above the copies. Each macro's clock pin has a leaf buffer of its own, a copy of the leaf buffer nearest to the pin on its input registers' tree, placed beside it and driven from the same net, so that a macro is clocked one buffer below the same level as the registers that drive its pins. The macro clock pin is 25 fF in the fakeram Liberty, the load of about 52 register clock pins, and it never shares a leaf with registers. The buffers are LVT, up to x12, and the clock nets are routed from M4 up. A leaf buffer drives at most 20 registers within 40 um, which keeps the clock slew at the registers under the 60 ps limit at TT with margin. The tree builder leaves a few registers far outside that diameter, and every register more than 30 um from its leaf buffer is moved to the nearest leaf of the same tree within 30 um.
 
 Port budgets count from the mean clock arrival over all ``clk`` registers, and every register on a port path must lie within 5% of the period (44.4 ps) of that mean at every corner. The tree is balanced on estimated wires, and the tap input registers sit in the gaps between the ``cap_xJ`` banks, which reach the north edge, so that the routed clock nets go around the banks. On the first routed database those registers arrived up to 59.5 ps after the mean. After routing, the port registers of each leaf that lie more than 38 ps after the mean at SS or FF on extracted parasitics get a leaf buffer of their own, placed among them and driven from the net above their old leaf's parent, in up to two rounds. This skips the parent buffer and its detoured net, and adds one buffer input to the net above. The earlier clock adds hold margin on the tap input and takes setup margin there, which the 355 ps input budget leaves ample. Paths out of a moved register lose hold margin, and the hold repair that follows restores it.
 

@@ -216,4 +216,78 @@ The lock was not compared, because the clean checkout lies outside the folder th
      - 774,272
      - 788,031
 
-The clock slew miss comes from one leaf, ``clknet_leaf_125_clk_regs`` (BUFx8, 53.4 fF). It clocks 16 falling-edge input registers of the south bank ``cap_y3`` that the global placer had put in the gap between the north banks ``cap_x3`` and ``cap_x4`` (y 69 to 74 um), beside the tap input registers that were there before the move, and the macro clock pin of ``cap_y3`` at y 24 um, because ``flow/post_cts.tcl`` puts each macro's clock pin on the leaf that clocks most of its input registers. The move after global placement takes only the tap input registers. The cause to remove next is in placement: the bank input registers held at their own macro's pins, or the tap input registers kept out of the gaps during global placement so that the placer does not pull the bank registers there. Neither was run.
+A TT session on sign-off's extraction of this database, which reads the slew at every register clock pin, later showed that the miss is not one leaf but twelve (67 pins over 60 ps by that session, 62 by sign-off's count). Nine of them carry a macro clock pin and three do not. The section below gives the cause and the fix.
+
+Clock leaves and macro clock buffers
+------------------------------------
+
+The twelve leaves over the limit at TT, read on sign-off's extraction of the final database of 8be6f10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Worst register clock slew at TT (ps)
+     - Pins over 60 ps
+     - What else it drives
+   * - ``clknet_leaf_125_clk_regs``
+     - 134.2
+     - 5
+     - ``cap_y3`` clock pin, 70 um south of the leaf in the north gap
+   * - ``clknet_leaf_247_clk_regs``
+     - 92.9
+     - 1
+     - no macro, sinks spread over 147 um
+   * - ``clknet_leaf_82_clk_regs``
+     - 84.8
+     - 13
+     - no macro, sinks spread over 127 um
+   * - ``clknet_leaf_67_clk_regs``
+     - 82.6
+     - 7
+     - no macro, sinks spread over 122 um
+   * - ``clknet_leaf_138_clk_regs``, ``221``, ``49``, ``239``, ``117``, ``245``, ``134``, ``124``
+     - 77.8 to 60.2
+     - 41
+     - the clock pins of ``cap_x7``, ``cap_y2``, ``ref_mem``, ``cap_y1``, ``cap_x1``, ``cap_y0``, ``cap_x5`` and ``cap_x3``
+
+A fakeram clock pin is 25 fF in its Liberty view, as much as 52 register clock pins (0.48 fF each). ``flow/post_cts.tcl`` joined each macro's clock pin to the leaf that clocks most of its input registers after the tree builder had sized that leaf's BUFx8 for 20 registers, so each of the 21 leaves that took a macro carried about three times the load it was built for. The three leaves without a macro hold a few registers that the builder's clustering left 50 to 130 um from their buffer, well outside the 40 um diameter it was given. The 16 input registers of ``cap_y3`` in the north gap, the cause named in the last record, made the worst leaf worse but were not the whole miss.
+
+The fix (1e27efa), in ``flow/clock_leaves.tcl``, runs in the tree stage after the macro pins are joined and before the gated branches are balanced. Each macro clock pin gets a leaf buffer of its own, a copy of the leaf buffer nearest to the pin on the same tree, placed beside it and driven from the same net. Every register more than 30 um from its leaf buffer moves to the nearest leaf of the same tree (the same source through buffers and the same tree of the builder, so that no register leaves the ungated tree for a clock gate's tree) within 30 um that has fewer than 24 sinks. ``flow/tap_zone.tcl`` now also moves the input registers of the south banks out of the north gaps with the tap input registers, and ``flow/tap_zone_check.tcl`` fails on any that remain (seen failing on the placement of 8be6f10, 21 of 584). The layout check now requires each macro to be alone on a leaf buffer and times it against all of its wrapper's input registers (5eaadaf, seen failing on the final database of 8be6f10 with 21 macros on register leaves).
+
+On estimated wires at the tree stage, the register clock slew at SS went as follows. The first row keeps the placement of 8be6f10, the second is the placement with the south bank registers moved, which the whole run below builds from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Before, worst (ps) and pins over 60 ps
+     - After, worst (ps) and pins over 60 ps
+     - Macro buffers, registers moved
+   * - 8be6f10
+     - 152.3, 527
+     - 49.9, 0
+     - 21, 100
+   * - 1e27efa
+     - 145.9, 492
+     - 48.1, 0
+     - 21, 82
+
+On the tree of 1e27efa, the port registers lie within -29.7 to +12.4 ps of the mean at SS on estimated wires (``make clock-latency``), and each macro lies within 43.7 ps of its input registers at FF (layout check). A first version moved six registers from the register tree to leaves of a clock gate's tree, which clocked one of them 259 ps early; the tree name was added to the rule before any database was kept.
+
+The whole flow was then built by ``make signoff`` on a clean checkout of 1e27efa with an empty build folder, the layout check at 5eaadaf. Placement took 8.6 minutes and moved 699 of the 1,609 tap and south bank input registers, and one more after detailed placement. The tree took 7.1 minutes. Its repair put in 4,911 hold buffers (+2.2% of cell area, the same area as the 530 cells of the run of 8be6f10, which used delay cells) and ended at -56.3 ps of setup on the flow's constraints, on a half-cycle scan hop (``cap_x7/wdata_q[57]`` to ``u_coarse.current[183]/SI``) that sign-off times only in shift mode at 5 ns. The global route took 13.2 minutes with no overflow (M2 45.9%, M3 34.2%, M4 31.5%, M5 11.2%, M6 24.1%, M7 2.3%), and its repair left -33.6 ps on the same scan hop. The detailed route took 49.1 minutes on 14 threads with a peak of 42.0 GB and ended with one violation that its last 55 iterations did not mend::
+
+    violation type: Metal Spacing
+        srcs: inst:cap_y2/macro net:bank_rdata\[680\]
+        bbox = (354.9760, 15.5700) - (354.9910, 15.5880) on Layer M2
+
+The engineering change resized 12 cells, gave two late port registers a leaf of their own and routed 36 nets again, in 17 minutes at a peak of 43.2 GB. The sign-off run of 39 minutes then failed on two checks::
+
+    SIGNOFF FAIL acq (not signed off): 25 passed; failed: routing; open: clocks
+    fail rules/Metal_Spacing/M2: 1 in routing/violations.txt: bank_rdata[680] and inst:cap_y2/macro at 354.983 16.281 um
+    fail slew/func/TT: 60.307 ps (at most 60), cap_x3/wdata_q[36]$_DFF_N_/CLK; 3 of 15843 pins over
+    port_skew/func/SS/clk 0.036153 ns (at most 0.04444), u_capture.beat_data[406]$_DFF_P_/CLK at 0.5324, mean 0.4963
+    setup/func/SS 0.003154 ns, ft_in[9] to u_feedthrough.station_south[9]$_DFF_P_/D
+    hold/func/FF 0.006625 ns, u_coarse.line[1695]$_DFF_P_/QN to u_fine.station[246]$_DFF_P_/SI
+
+The project's own checks all passed on that database. The clock slew miss is one leaf, ``clknet_leaf_124_clk_regs``, whose BUFx8 sits east of the bank ``cap_x3`` and whose registers lie on both sides of it. A TT session on sign-off's extraction gave 60.3 ps with the BUFx8, 58.1 with its SLVT flavour, 55.3 with a BUFx12 and 53.9 with a BUFx12 SLVT; at SS the same cells read 1.14 times as much. Both misses are mended in the engineering change (66e91ba). It routes again the nets that the route's violation report names, with those on the named cell's pins within 2 um of the marker (29 nets here), and gives each clock leaf over 60 ps of register clock slew at SS on its extraction the first stronger buffer that meets that aim, before its repairs. On the change's input, the leaf read 70.9 ps at SS and 59.5 ps with a BUFx12 SLVT.

@@ -420,6 +420,41 @@ foreach {all sources x1 y1 x2 y2} $markers {
 }
 puts "eco: wires removed from $drc_nets nets of [expr {[llength $markers] / 6}] violations of the route"
 
+# A marker on a macro's edge comes back on the same net when it is routed again (the
+# change of 66e91ba moved it from y 15.57 to 13.61 um on the same edge of cap_y2). A
+# routing obstruction 0.1 um wide along that edge, on the marker's layer, keeps the
+# router's wires a spacing away from it while the change is routed, and is removed after.
+set edge_obstructions {}
+foreach {all sources x1 y1 x2 y2} $markers {
+  if {![regexp {on Layer (\S+)} [string range $drc_report [string first $all $drc_report] end] -> layer_name]} {
+    error "eco: no layer for the route's violation at ($x1, $y1)"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regexp {^inst:(.+)$} $source -> name] || ![[[$block findInst $name] getMaster] isBlock]} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set width [expr {round(0.1 * $dbu)}]
+    set marker_x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+    set marker_y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+    set near [expr {round(0.05 * $dbu)}]
+    if {abs($marker_x - [$box xMax]) <= $near} {
+      set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    } elseif {abs($marker_x - [$box xMin]) <= $near} {
+      set strip [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+    } elseif {abs($marker_y - [$box yMax]) <= $near} {
+      set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $width}]]
+    } elseif {abs($marker_y - [$box yMin]) <= $near} {
+      set strip [list [$box xMin] [expr {[$box yMin] - $width}] [$box xMax] [$box yMin]]
+    } else {
+      continue
+    }
+    lappend edge_obstructions [odb::dbObstruction_create $block $layer {*}$strip]
+    puts "eco: $layer_name obstruction along the edge of $name at $strip while the change is routed"
+  }
+}
+
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # The detailed router can stop with DRT-1231, a pin without an access point, on a net
@@ -495,6 +530,9 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 check_antennas -report_file $reports/eco_antennas.log
+foreach obstruction $edge_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

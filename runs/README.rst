@@ -241,3 +241,30 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      - none
      - drc, lvs and routing pass
      - SIGNOFF FAIL: clocks only (clock slew 134.2 ps at TT on 62 pins); port skew 25.7 ps
+   * - clock leaf change, whole sign-off (routing.rst)
+     - make signoff on a clean checkout, 1e27efa, layout check at 5eaadaf
+     - final GDS (variant eco)
+     - +3.15, extracted, SS
+     - 0.0
+     - +6.63 at FF
+     - none
+     - 1 router violation (M2 spacing at the edge of cap_y2)
+     - SIGNOFF FAIL: routing (1 violation) and clocks (60.3 ps at TT on 3 pins, 134.2 before); port skew 36.2 ps; own checks pass
+   * - engineering change rerouting the marker's nets (routing.rst)
+     - 66e91ba
+     - detailed route of the change
+     - not timed
+     -
+     -
+     -
+     - 1 router violation, the same net 2 um further south
+     - clock leaf 124 to BUFx12 SLVT (70.9 to 59.5 ps at SS on the extraction); run stopped before sign-off
+   * - change with the edge obstruction, whole sign-off (routing.rst)
+     - make signoff on a clean checkout, stages 1e27efa, change ca1bb2e
+     - final GDS (variant eco)
+     - +1.06, extracted, SS
+     - 0.0
+     - +6.63 at FF
+     - none
+     - 1 router violation (M4 spacing at the pin of cap_y2), drc and lvs pass
+     - SIGNOFF FAIL: routing only; clock slew 54.7 ps at TT, port skew 37.8 ps; pending row for the violation

@@ -291,3 +291,50 @@ The engineering change resized 12 cells, gave two late port registers a leaf of 
     hold/func/FF 0.006625 ns, u_coarse.line[1695]$_DFF_P_/QN to u_fine.station[246]$_DFF_P_/SI
 
 The project's own checks all passed on that database. The clock slew miss is one leaf, ``clknet_leaf_124_clk_regs``, whose BUFx8 sits east of the bank ``cap_x3`` and whose registers lie on both sides of it. A TT session on sign-off's extraction gave 60.3 ps with the BUFx8, 58.1 with its SLVT flavour, 55.3 with a BUFx12 and 53.9 with a BUFx12 SLVT; at SS the same cells read 1.14 times as much. Both misses are mended in the engineering change (66e91ba). It routes again the nets that the route's violation report names, with those on the named cell's pins within 2 um of the marker (29 nets here), and gives each clock leaf over 60 ps of register clock slew at SS on its extraction the first stronger buffer that meets that aim, before its repairs. On the change's input, the leaf read 70.9 ps at SS and 59.5 ps with a BUFx12 SLVT.
+
+Routed again from the same route with the change of 66e91ba, the net ``bank_rdata[680]`` came back with the same M2 spacing to the edge of ``cap_y2``, 2 um further south (13.61 um). The change of ca1bb2e also puts a 0.1 um M2 routing obstruction along that edge while it routes, and removes it after. Its route ended with one violation again, now on M4 at the bank's pin ``rd_out[40]``. The net runs from the bank's east pin edge to ``u_fine.capture[680]``, which lies west of the bank, so every route of it leaves the pin along the bank's edge.
+
+The whole sign-off of that database (``make signoff`` on the clean checkout, stages at 1e27efa, engineering change at ca1bb2e, sign-off configuration with an empty pending list) took 37 minutes::
+
+    SIGNOFF FAIL acq (not signed off): 26 passed; failed: routing
+    fail rules/Metal_Spacing/M4: 1 in routing/violations.txt: bank_rdata[680] and inst:cap_y2/macro at 354.999 16.236 um
+    slew/func/TT 54.7 ps (at most 60), cap_x3/wdata_q[38]$_DFF_N_/CLK; 0 of 15843 pins over
+    port_skew/func/SS/clk 0.037825 ns (at most 0.04444), u_capture.beat_data[406]$_DFF_P_/CLK at 0.5341, mean 0.4963
+    setup/func/SS 0.001061 ns, ft_in[9] to u_feedthrough.station_south[9]$_DFF_P_/D
+    hold/func/FF 0.006628 ns, u_coarse.line[1695]$_DFF_P_/QN to u_fine.station[246]$_DFF_P_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off of 8be6f10 to f39dfd0
+     - Sign-off of 1e27efa to ca1bb2e
+   * - clock slew at TT (ps)
+     - 134.2 (62 pins over)
+     - 54.7 (none over)
+   * - setup at SS, worst (ps)
+     - +0.86
+     - +1.06
+   * - hold at FF, worst (ps)
+     - +2.41
+     - +6.63
+   * - port registers from the mean, SS / TT / FF (ps)
+     - 25.7 / 22.5 / 22.1
+     - 37.8 / 37.4 / 36.6
+   * - data slew, worst at SS (ps)
+     - 299.9
+     - 293.4
+   * - router violations
+     - 0
+     - 1
+   * - static drop, VDD / VSS
+     - 2.11% / 1.89%
+     - 1.94% / 1.83%
+   * - power at TT (mW)
+     - 130.8
+     - 130.7
+   * - wire (um)
+     - 788,031
+     - 786,736
+
+The routing violation stands in signoff/pending with its three attempts. Its cause lies in placement, where ``u_fine.capture[680]`` sits on the far side of the bank from the pin it captures, and the next fix is to place it, or the pin's access point, at the bank's pin edge. The port registers moved from 25.7 to 37.8 ps of the mean, under the 38 ps aim, since the leaves changed with the macro buffers and the register moves (clock leaf review, Q3).

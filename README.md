@@ -4,32 +4,32 @@ roblin-ACQ is the dual-polarization acquisition engine of one receive channel of
 
 ![routed layout](runs/routed-layout.png)
 
-The picture is the final routed layout, metals M2 to M9 (variant `eco`, the engineering change on the flow's route, built with commit 7b982ed): the sixteen capture banks in two rows on the east half, the sum arrays and the reference memory in the west half, the power mesh over all.
+The picture is the final routed layout, metals M2 to M9 (variant `eco`, the engineering change on the flow's route, stages built with commit 1e27efa and the change with ca1bb2e): the sixteen capture banks in two rows on the east half, the sum arrays and the reference memory in the west half, the power mesh over all.
 
 ## Status
 
-The design is not signed off: the whole sign-off of the final database ended in SIGNOFF FAIL with 26 checks passed and one failed, clocks, on the slew of 62 clock pins at the typical corner. Every other check passed, setup, hold, port skew, data slew, port buffers, DRC, LVS and drop among them. The RTL is frozen as it has stood since commit d1f0f9c, with an outline of 524.88 x 90.72 um (core 520.56 x 86.40 um) that gives 50.0% utilization on the globally placed database (49.9% before the tap input registers moved).
+The design is not signed off: the whole sign-off of the final database ended in SIGNOFF FAIL with 26 checks passed and one failed, routing, on one spacing violation between the read data net `bank_rdata[680]` and the edge of the bank `cap_y2` at its pin. Every other check passed, clocks, setup, hold, port skew, slew, DRC, LVS and drop among them. The violation stands in signoff/pending with its three attempts and its cause (runs/routing.rst). Release 1.0 is not stated, since the design is not signed off. The RTL is frozen as it has stood since commit d1f0f9c, with an outline of 524.88 x 90.72 um (core 520.56 x 86.40 um) that gives 50.0% utilization on the globally placed database.
 
-The run was `make signoff` on a clean checkout with an empty build folder: synthesis to the routed database at commit 8be6f10, the engineering change and the GDS at 7b982ed (the first change, with the flow's margins, broke slew and setup and was redone), and `signoff run signoff/acq.toml --record` with the project's own checks at f39dfd0, whose sign-off configuration and pending list are those of this commit. The own checks all passed: four-state simulation, floorplan and scan, scan shift simulation, shift timing at SS and FF, and the layout check. The tap input registers now move from the gaps between the north capture banks into the bank zone's middle band after global placement, which put every port register within 25.7 ps of the mean clock arrival on extraction, against 87.4 ps before. The flow's margins come from the correlation record, and the engineering change repairs the extraction with small margins of its own and no delay cell outside hold repair (runs/routing.rst). Figures come from the runs named in the last column and are listed in runs/.
+The run was `make signoff` on a clean checkout with an empty build folder: synthesis to the routed database at commit 1e27efa, the engineering change and the GDS at ca1bb2e, and `signoff run signoff/acq.toml --record` with the project's own checks at ca1bb2e, whose sign-off configuration had an empty pending list. The own checks all passed: four-state simulation, floorplan and scan, scan shift simulation, shift timing at SS and FF, and the layout check. Since the last sign-off, each macro's clock pin has a leaf buffer of its own, registers far from their leaf buffer move to a nearer leaf of the same tree, and the south banks' input registers leave the gaps between the north banks, which took the clock slew at TT from 134.2 ps on 62 pins to 54.7 ps. Figures come from that run unless the last column says otherwise, and are listed in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.125 GHz (888.8 ps) at SS with OCV, hold at every corner | met in both modes at every corner: setup +0.86 ps at SS, hold +2.41 ps at FF (both functional) | whole sign-off, final database |
-| Port registers | within 5% of the period (44.4 ps) of the mean clock arrival | 25.7 ps at SS, 22.5 at TT, 22.1 at FF, 0 of 1,244 over | whole sign-off, final database |
-| Slew | 320 ps data, 60 ps clock at TT | data within limit (worst 299.9 ps at SS); clock 134.2 ps at TT on 62 of 15,843 pins, open | whole sign-off, final database |
+| Main clock | 1.125 GHz (888.8 ps) at SS with OCV, hold at every corner | met in both modes at every corner: setup +1.06 ps at SS, hold +6.63 ps at FF (both functional) | whole sign-off, final database |
+| Port registers | within 5% of the period (44.4 ps) of the mean clock arrival | 37.8 ps at SS, 37.4 at TT, 36.6 at FF, 0 of 1,244 over | whole sign-off, final database |
+| Slew | 320 ps data, 60 ps clock at TT | data worst 293.4 ps at SS, clock worst 54.7 ps at TT, none over | whole sign-off, final database |
 | Parallel lags | 2 to 6, nearest 50,000 cells | 2 (101,377 cells after synthesis, every value above 50,000) | synthesis, runs/first-synthesis.rst |
 | Acquisition beyond the fine search | at most 1,100 cycles | 674 cycles (8,866 at LENGTH 64, LAGS 2) | bench, and the goal in the whole sign-off |
 | Feedthrough | at most 3 cycles pin to pin | 3 | bench, and the goal in the whole sign-off |
 | Bus latencies | the bus plan's latency table | tap 2, read return 5 (the plan had 3), feedthrough 3, result 2 cycles | RTL bench of fd6d522, all ten runs; gate-level bench in the whole sign-off |
 | Utilization | 50% at RTL freeze | 50.0% on the globally placed database | `make check` in the whole sign-off run |
-| Static IR drop | 3% per rail | 2.11% (14.8 mV) on VDD and 1.89% on VSS at the pad plan, 130.8 mW | whole sign-off, final database |
-| SLVT share | at most 25% of cells | 0.30% of 108,022 cells | `make layout-check` on the final database |
+| Static IR drop | 3% per rail | 1.94% (13.6 mV) on VDD and 1.83% on VSS at the pad plan, 130.7 mW | whole sign-off, final database |
+| SLVT share | at most 25% of cells | 0.24% of 107,781 cells | `make layout-check` on the final database |
 | Scan | 16 chains shift | every bit out after exactly its chain's length, 16 chains, 15,843 flops, 34,806 shifts | `make scan-sim` on the final netlist |
-| DRC, LVS, routing | sign-off | pass (LVS by trace, the kit has no deck), 0 router violations, 788,031 um of wire | whole sign-off, final database |
-| Coverage | 90% of lines and branches | 100% of lines (851), 99.6% of branches (254 of 255) | whole sign-off, final database |
+| DRC, LVS, routing | sign-off | DRC and LVS pass (LVS by trace, the kit has no deck); routing fails on 1 violation, open; 786,736 um of wire | whole sign-off, final database |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | whole sign-off, final database |
 | Mutants | 26 of 30 general, 14 of 20 control | 30 of 30 general (100%), 19 of 20 control (95%) | whole sign-off, final database |
 
-The one open item, the clock slew at the typical corner, stands in signoff/pending with its cause: one clock leaf also clocks the south bank cap_y3 and 16 of its input registers, which the global placer had left in a gap between the north banks, and the move of the tap input registers does not take them. Release 1.0 is not stated, since the design is not signed off. `make handoff` built and read back all 12 hand-off views from the final database (doc/integration.rst). A clean-clone dry run of .ci/run on commit 71ea14e, with an empty HOME, passed in 18.5 minutes (bench, coverage, mutants, four-state simulation, and the flow through placement with the move of the tap input registers and its checks).
+`make -j 3 handoff` built and read back all 12 hand-off views from this final database (Liberty `clk` insertion, latest rise, 517.0 ps at SS, 392.1 at TT and 324.2 at FF; functional setup +3.88 ps at SS and hold +6.63 ps at FF in OpenSTA on the plain netlist). The figures of doc/integration.rst still come from the previous final database (8be6f10 to 7b982ed) and have not been taken again. A clean-clone dry run of .ci/run on commit 71ea14e, with an empty HOME, passed in 18.5 minutes; the flow through placement has changed since, and ran in the clean checkout of this run.
 
 ## Layout of the repository
 

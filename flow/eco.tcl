@@ -49,6 +49,160 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# the flow route's violation markers: {all sources x1 y1 x2 y2} each
+set handle [open $::env(RESULTS_DIR)/5_4_eco_input_drc.rpt]
+set drc_report [read $handle]
+close $handle
+set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc_report]
+if {[llength $markers] / 6 != [regexp -all {violation type:} $drc_report]} {
+  error "eco: could not read every marker of the route's violation report"
+}
+
+# Registers across their bank. The one violation that the flow's route left (55
+# iterations on the route of 1e27efa) and that three rounds of this change moved but did
+# not remove lies on the read data net bank_rdata[680] at the pin edge of the bank
+# cap_y2. The bank is mirrored, so its pins face east into the 10 um channel that it
+# shares with cap_y3, and the register that captures rd_out[40] was placed 28 um west of
+# the bank: the net climbed north around the bank's end, came down on M5 to M7 just
+# inside the east edge and stepped through M4 beside it, where a 75 nm landing stood
+# 45 nm from the bank's M4 obstruction. Rerouting the net alone brought the same descent
+# back on another layer. So a register on a net that a marker names with a macro, which
+# lies on the far side of that macro from the net's pin, moves to the pin: it is placed
+# just outside the pin's edge at the pin's height and legalised there with the new cells
+# (the channel held 47% fill), and its clock pin moves to the nearest leaf of its own
+# tree with fewer than eco_leaf_sinks sinks, as flow/clock_leaves.tcl does for registers
+# far from their leaf. Its nets, the two leaves among them, are routed again below.
+set dbu [$block getDbUnitsPerMicron]
+set eco_leaf_sinks 24
+set ::eco_moved [dict create]
+proc eco_clock_source { net } {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco: clock path deeper than 40 buffers above [$net getName]"
+}
+proc eco_leaf_tree { net } {
+  regsub {^clknet_leaf_[0-9]+_} [$net getName] {} name
+  return "[[eco_clock_source $net] getName] $name"
+}
+foreach {all sources x1 y1 x2 y2} $markers {
+  set macro NULL
+  set names {}
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^inst:(.+)$} $source -> name] && [[[$block findInst $name] getMaster] isBlock]} {
+      set macro [$block findInst $name]
+    } elseif {[regexp {^net:(.+)$} $source -> name]} {
+      lappend names $name
+    }
+  }
+  if {$macro eq "NULL"} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the route's violation report names net $name, which is not in the database"
+    }
+    set pin NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $macro} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq "NULL"} {
+      continue
+    }
+    # the macro's edge nearest to the pin, and the side of it that faces out
+    lassign [$pin getAvgXY] ok px py
+    set gaps [list [expr {$px - [$box xMin]}] west [expr {[$box xMax] - $px}] east \
+                [expr {$py - [$box yMin]}] south [expr {[$box yMax] - $py}] north]
+    set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $macro || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set beyond 0
+      switch $side {
+        west  { set beyond [expr {[$cell xMin] > [$box xMin]}] }
+        east  { set beyond [expr {[$cell xMax] < [$box xMax]}] }
+        south { set beyond [expr {[$cell yMin] > [$box yMin]}] }
+        north { set beyond [expr {[$cell yMax] < [$box yMax]}] }
+      }
+      if {!$beyond} {
+        continue
+      }
+      set height [$cell getDY]
+      set width [$cell getDX]
+      set clearance [expr {round(0.2 * $dbu)}]
+      switch $side {
+        west  { set target [list [expr {[$box xMin] - $clearance - $width}] [expr {$py - $height / 2}]] }
+        east  { set target [list [expr {[$box xMax] + $clearance}] [expr {$py - $height / 2}]] }
+        south { set target [list [expr {$px - $width / 2}] [expr {[$box yMin] - $clearance - $height}]] }
+        north { set target [list [expr {$px - $width / 2}] [expr {[$box yMax] + $clearance}]] }
+      }
+      set from [$inst getLocation]
+      $inst setLocation {*}$target
+      $inst setPlacementStatus PLACED
+      dict set ::eco_moved [$inst getName] $target
+
+      # the nearest leaf of the register's own tree with room
+      set clock [$inst findITerm CLK]
+      set old_leaf [$clock getNet]
+      set tree [eco_leaf_tree $old_leaf]
+      lassign $target tx ty
+      set best NULL
+      set best_distance 0
+      foreach leaf [$block getNets] {
+        if {![string match clknet_leaf_* [$leaf getName]]} {
+          continue
+        }
+        set driver NULL
+        set sinks 0
+        foreach leaf_iterm [$leaf getITerms] {
+          if {[$leaf_iterm isOutputSignal]} {
+            set driver [$leaf_iterm getInst]
+          } else {
+            incr sinks
+          }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+            || ($sinks >= $eco_leaf_sinks && $leaf ne $old_leaf) || [eco_leaf_tree $leaf] ne $tree} {
+          continue
+        }
+        lassign [$driver getLocation] lx ly
+        set distance [expr {abs($lx - $tx) + abs($ly - $ty)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL"} {
+        error "eco: no leaf of tree $tree for [$inst getName]"
+      }
+      if {$best ne $old_leaf} {
+        $clock disconnect
+        $clock connect $best
+      }
+      puts [format "eco: %s moved from %s to %s beside %s/%s (%s edge), clock from %s to %s, leaf buffer %.1f um away" \
+        [$inst getName] $from $target [$macro getName] [[$pin getMTerm] getName] $side \
+        [$old_leaf getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+}
+puts "eco: [dict size $::eco_moved] registers moved to their bank's pin edge"
+
 # Port registers late on the extracted tree. The tap input registers sit in the gaps
 # between the north capture banks, which reach the core's edge, and the global route sends
 # their clock nets around the banks at up to three times their length, so on extraction they arrive
@@ -298,12 +452,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use $delay_cells
 repair_timing {*}$setup_options
 
-# new and resized cells are legalised around the cells that stayed
+# new, resized and moved cells are legalised around the cells that stayed
 set changed {}
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
+  if {[dict exists $before $name] && ![dict exists $::eco_moved $name]
       && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       lappend unchanged $inst
@@ -316,6 +470,15 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
+}
+dict for {name target} $::eco_moved {
+  lassign $target tx ty
+  lassign [[$block findInst $name] getLocation] x y
+  set offset [expr {(abs($x - $tx) + abs($y - $ty)) / double($dbu)}]
+  puts [format "eco: %s legalised at %d %d, %.2f um from its place at the pin" $name $x $y $offset]
+  if {$offset > 5.0} {
+    error "eco: $name found no free site within 5 um of its bank's pin"
+  }
 }
 puts "eco: [llength $changed] new or resized cells, [llength $unchanged] unchanged"
 set ::eco_changed [dict create]
@@ -369,13 +532,6 @@ puts "eco: wires removed from $destroyed nets"
 # bank_rdata[680] and the edge of the bank cap_y2, at the bank's pin, for 55
 # iterations. Each net that the route's report names, and each net on a pin of a named
 # cell within 2 um of the marker, is routed again with the change's nets.
-set handle [open $::env(RESULTS_DIR)/5_4_eco_input_drc.rpt]
-set drc_report [read $handle]
-close $handle
-set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc_report]
-if {[llength $markers] / 6 != [regexp -all {violation type:} $drc_report]} {
-  error "eco: could not read every marker of the route's violation report"
-}
 set reach [expr {2 * $dbu}]
 set drc_nets 0
 foreach {all sources x1 y1 x2 y2} $markers {

@@ -557,6 +557,29 @@ def check_clocks(block, timing, tcl, arguments):
         worst = max(worst, spread)
         print(f"@ {corner} macro {wrapper}: rising edge at {macro:.1f} ps, {count} input registers"
               f" at {low:.1f} to {high:.1f} ps, {low - macro:+.1f} to {high - macro:+.1f} ps from the macro")
+    # A macro's clock pin is 25 fF, as much as 52 register clock pins, and sign-off's clock
+    # slew limit counts only the register clock pins, so a macro pin over the limit would
+    # show nowhere else. The limit (60 ps) is stated at TT; the slow corner's slew is the
+    # largest, so the bar applies there, and the fast corner reports.
+    macro_slews = []
+    for macro in macros:
+        iterm = macro.findITerm("clk")
+        if iterm and iterm.getNet():
+            macro_slews.append((timing.getPinSlew(iterm, Timing.Max) * 1e12, plain(macro.getName())))
+    if macro_slews:
+        slew, where = max(macro_slews)
+        if corner != "slow":
+            print(f"@ {corner}: macro clock pin slew worst {slew:.1f} ps at {where}, {len(macro_slews)} pins")
+        elif slew <= arguments.max_macro_clock_slew:
+            print(f"@PASS {corner}: macro clock pin slew worst {slew:.1f} ps at {where}, {len(macro_slews)} pins,"
+                  f" within {arguments.max_macro_clock_slew:.1f} ps")
+        else:
+            over = sum(1 for value, _ in macro_slews if value > arguments.max_macro_clock_slew)
+            print(f"@FAIL {corner}: macro clock pin slew worst {slew:.1f} ps at {where}, {over} of"
+                  f" {len(macro_slews)} pins above {arguments.max_macro_clock_slew:.1f} ps")
+    elif macros:
+        print(f"@FAIL {corner}: no macro clock pin with a slew")
+
     if pairs:
         print(f"@PASS {corner}: {len(pairs)} macros each alone on a leaf buffer,"
               f" worst skew to their input registers {worst:.1f} ps")
@@ -629,6 +652,8 @@ def main():
     parser.add_argument("--max-slvt", type=float, default=SLVT_SHARE)
     parser.add_argument("--max-skew", type=float, help="ps, a bar of one's own; none is stated")
     parser.add_argument("--max-macro-skew", type=float, help="ps, a bar of one's own; none is stated")
+    parser.add_argument("--max-macro-clock-slew", type=float, default=60.0,
+                        help="ps at the slow corner; the specification's clock slew limit, stated at TT")
     parser.add_argument("--max-utilization", type=float, help="a bar of one's own; none is stated")
     parser.add_argument("--log-dir")
     parser.add_argument("--corner", choices=sorted(CORNERS), help=argparse.SUPPRESS)

@@ -189,9 +189,13 @@ xcheck:
 # layout targets the sign-off command does not measure, with the bus plan's segment figures
 .PHONY: layout-check layout-check-cts
 
+# the flow's final extraction by default; make signoff passes sign-off's own (one
+# extraction, which sign-off writes once for every corner)
+LAYOUT_SPEF ?= $(FINAL)/6_final.spef
+
 layout-check: $(FINAL)/6_final.gds
 	openroad -no_init -no_splash -exit -python flow/check_layout.py -- --odb $(FINAL)/6_final.odb \
-	  --spef $(FINAL)/6_final.spef --pins $(WORK_HOME)/floorplan/pins.tcl --segments --log-dir $(FINAL_REPORTS)
+	  --spef $(LAYOUT_SPEF) --pins $(WORK_HOME)/floorplan/pins.tcl --segments --log-dir $(FINAL_REPORTS)
 
 layout-check-cts: $(RESULTS)/4_cts.odb
 	openroad -no_init -no_splash -exit -python flow/check_layout.py -- --odb $(RESULTS)/4_cts.odb \
@@ -277,7 +281,8 @@ scan-timing: $(SCAN_DB)
 signoff: $(FINAL)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/acq.toml -j 6 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
-	$(MAKE) --no-print-directory xcheck check scan-sim scan-timing layout-check; checks=$$?; \
+	$(MAKE) --no-print-directory xcheck check scan-sim scan-timing layout-check \
+	  SCAN_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef; checks=$$?; \
 	  status=$$(cat $(SIGNOFF_OUT)/full.status); \
 	  echo "signoff run exit $$status, own checks exit $$checks"; \
 	  test "$$status" = 0 -a $$checks -eq 0

@@ -277,7 +277,7 @@ The clock leaf change of 1e27efa (``flow/clock_leaves.tcl``, its call in ``flow/
      - A macro's own buffer copies the cell of the nearest leaf, which may be a BUFx4. A BUFx4 driving the 25 fF clock pin and 34 um of wire gives about 62 ps at TT. The script's slew figure leaves the macro clock pins out, so such a pin would first show at sign-off.
      - moderate
      - Give every macro a fixed BUFx8 or BUFx12 at its clock pin, and count the macro pins in the figure.
-     - not yet covered. Sign-off's clock slew check counts the 15,843 register clock pins only, and its data slew check (320 ps) passed on every pin.
+     - partly, by b731f5b. The fix was not made; the layout check (``make layout-check``) now bars each macro clock pin's slew at the slow corner at the specification's 60 ps clock slew limit, which sign-off's clock slew check, counting the 15,843 register clock pins only, does not judge. On the final database of ca1bb2e it read 47.6 ps at SS (ref_mem) and 32.2 ps at FF, and it failed as intended with a bar of 45 ps (2 of 21 pins).
    * - Q2
      - The macro's buffer hangs on the parent of the leaf nearest its pin, which may lie under another branch than the macro's input registers. Nothing bounds the macro's arrival against its input registers (the half-cycle path into the macro) or against the registers that capture its read data.
      - moderate

@@ -459,8 +459,8 @@ def corner_session(arguments):
                   f" ({', '.join(f'{fanout[clock]} pins on the {clock} port' for clock in untreed)})")
         else:
             check_clocks(block, Timing(design), tcl, arguments)
-    if arguments.segments and corner == "slow":
-        segment_slacks(tcl)
+    if arguments.segments:
+        segment_slacks(tcl, "setup" if corner == "slow" else "hold")
 
 
 def check_clocks(block, timing, tcl, arguments):
@@ -592,18 +592,20 @@ def check_clocks(block, timing, tcl, arguments):
             print(f"@FAIL {corner} macro skew {worst:.1f} ps above {arguments.max_macro_skew:.1f} ps")
 
 
-def segment_slacks(tcl):
+def segment_slacks(tcl, check):
+    # setup at the slow corner, hold at the fast one, each segment's worst path
+    delay = "max" if check == "setup" else "min"
     for bus, name, source, sink in SEGMENTS:
         count = tcl(f"llength [set ::check_layout_paths [find_timing_paths -from {tcl_set(*source)}"
-                    f" -to {tcl_set(*sink, end=True)} -path_delay max -group_path_count 1]]")
+                    f" -to {tcl_set(*sink, end=True)} -path_delay {delay} -group_path_count 1]]")
         if count == "0":
-            print(f"@FAIL segment {name} of the {bus} bus has no timed path")
+            print(f"@FAIL segment {name} of the {bus} bus has no timed path ({check})")
             continue
         path = "[lindex $::check_layout_paths 0]"
         slack = tcl(f"get_property {path} slack")
         start = tcl(f"get_full_name [get_property {path} startpoint]")
         end = tcl(f"get_full_name [get_property {path} endpoint]")
-        print(f"@ slack | {bus} | {name} | {float(slack):.1f} | {start} | {end}")
+        print(f"@ {check} slack | {bus} | {name} | {float(slack):.1f} | {start} | {end}")
 
 
 def run_corners(arguments, passthrough):
@@ -702,8 +704,6 @@ def main():
             report_repeaters(block)
 
     if "clock" in arguments.checks or arguments.segments:
-        if "clock" not in arguments.checks:
-            arguments.corners = ["slow"]
         run_corners(arguments, argv + ["--sdc", arguments.sdc])
 
     print(f"{len(failures)} failed" if failures else "layout checks met")

@@ -29,6 +29,18 @@ set eco_slew_margin 5
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+
+# Port budgets count from the mean clock arrival at the registers: the SDC's
+# at_mean_arrival picks as -reference_pin the register clock pin nearest that mean, and
+# the SDC written by the flow keeps the pin that the tree's estimated wires gave. On the
+# extraction that pin arrives 10.9 ps before the one that sign-off picks on its own
+# extraction (u_coarse.line[775], 532.9 ps at SS), so the change of 2bdc3a2 read +10.64 ps
+# of setup on ft_in[9] where sign-off read -0.27 ps, and the same session gave -0.27 ps
+# once the SDC was sourced again. The flow's SDC is therefore sourced again here, on the
+# extraction, as sign-off does, and the budgets of the change count from sign-off's mean.
+set ::clock_tree_built 1
+source $::env(ECO_SCRIPTS)/constraints/acq_flow.sdc
+set_propagated_clock [all_clocks]
 eco_report repair_start
 
 # the state of each cell before the repair: place, master and the net on each pin

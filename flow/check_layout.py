@@ -451,6 +451,16 @@ def corner_session(arguments):
         tcl(f"source {os.path.join(FLOW, 'parasitics.tcl')}")
         tcl("estimate_parasitics -placement")
         parasitics = "estimated from placement"
+    # Port budgets count from the mean clock arrival (at_mean_arrival in the SDC), whose
+    # reference pin a written SDC keeps from the parasitics of the stage that wrote it: on
+    # the final database of 2bdc3a2, 10.9 ps before sign-off's on the extraction, which gave
+    # ft_in[9] +10.6 ps of setup here and -0.27 ps in sign-off. With a tree, the functional
+    # constraints are therefore sourced again once the parasitics are in, as sign-off does.
+    if not untreed and arguments.budgets:
+        tcl("set ::clock_tree_built 1")
+        tcl(f"source {arguments.budgets}")
+        tcl("set_propagated_clock [all_clocks]")
+        print(f"@ {corner}: port budgets from {os.path.relpath(arguments.budgets)}, sourced on these parasitics")
     print(f"@ {corner} corner, parasitics {parasitics}")
 
     if "clock" in arguments.checks:
@@ -646,6 +656,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", help="constraints, by default those written beside the database")
     parser.add_argument("--spef", help="extracted parasitics, otherwise estimated from the placement")
+    parser.add_argument("--budgets", default=os.path.join(FLOW, "constraints", "acq_func.sdc"),
+                        help="constraints sourced again on the parasitics, for the port budgets' mean arrival")
     parser.add_argument("--pins", help="pin plan written by the floorplan script")
     parser.add_argument("--limits", default="signoff/acq.limits.toml")
     parser.add_argument("--checks", default="vt,clock,pins,utilization")
@@ -676,6 +688,8 @@ def main():
     inputs_needed = [arguments.odb, arguments.limits]
     if arguments.checks & {"clock"} or arguments.segments:
         inputs_needed.append(arguments.sdc)
+        if arguments.budgets:
+            inputs_needed.append(arguments.budgets)
     if arguments.spef:
         inputs_needed.append(arguments.spef)
     if "pins" in arguments.checks:

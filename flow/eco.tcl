@@ -25,6 +25,11 @@ set reports $::env(REPORTS_DIR)
 # which carry no extracted wire until they are routed.
 set eco_hold_margin 5
 set eco_slew_margin 5
+# Setup gets the same small margin. On the change of 2bdc3a2, ft_in[9] to its south
+# feedthrough station went from +3.2 ps on this session's extraction of the input (with
+# the budgets sourced again, as below) to -0.27 ps in sign-off of the changed database,
+# whose new and moved cells' nets the timer here sees without wires.
+set eco_setup_margin 5
 
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -457,7 +462,8 @@ puts "eco: $swapped clock leaf buffers changed, aim $eco_clock_slew_ps ps at the
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_dont_use $delay_cells
 repair_design -slew_margin $eco_slew_margin -verbose
-set setup_options {-setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose}
+set setup_options [list -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+                     -skip_buffer_removal -verbose]
 repair_timing {*}$setup_options
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

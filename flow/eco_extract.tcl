@@ -14,4 +14,8 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# the port budgets' reference pin chosen on this extraction, as sign-off and flow/eco.tcl do
+set ::clock_tree_built 1
+source $::env(ECO_SCRIPTS)/constraints/acq_flow.sdc
+set_propagated_clock [all_clocks]
 eco_report $::env(ECO_SPEF)

@@ -334,78 +334,94 @@ The return station to the sample window misses by 1.2 ps on this extraction (sig
 Routed segments of the final database
 -------------------------------------
 
-The same report on the final database (variant ``eco``), with the extraction of the flow's final report, from ``make layout-check`` in the whole sign-off run of the clean checkout (8be6f10 to f39dfd0). Worst slack is setup at the slow corner. The report gives no hold slack per segment, and sign-off's hold on the whole database was +2.41 ps at FF (``tap_data[197]`` to ``u_capture.beat_data[197]``, on the tap input segment).
+The same report on the final database of release 1.0 (variant ``eco``), from ``make layout-check`` in its ``make signoff`` (stages 1e27efa, engineering change and checks 98913d4), on sign-off's own extraction of that database and with the functional constraints sourced again on it, so that the port budgets count from the mean clock arrival as in sign-off. Setup slack is the worst path of each segment at the slow corner, hold slack the worst at the fast corner; both are in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 12 48
+   :widths: 30 10 12 12 36
 
    * - Segment
      - Repeaters
-     - Worst slack (ps)
+     - Setup, SS (ps)
+     - Hold, FF (ps)
      - Routed length by layer (um)
    * - tap pins to tap input register
-     - 2,252
-     - 32.2
-     - M2 4827, M3 12260, M4 12183, M5 17992, M6 13781, M7 4650
-   * - tap input register to bank input registers (half cycle)
-     - 1,239
-     - 47.3
-     - M2 3739, M3 16256, M4 8942, M5 9455, M6 3185, M7 944
+     - 2,215
+     - 38.6
+     - 6.4
+     - M2 4685, M3 11764, M4 12541, M5 17583, M6 13491, M7 5744
+   * - tap input register to bank input registers
+     - 1,233
+     - 65.6
+     - 406.2
+     - M2 3634, M3 15655, M4 8975, M5 10062, M6 3223, M7 1109
    * - tap input register to coarse unit
-     - 963
-     - 249.5
-     - M2 4299, M3 14071, M4 18317, M5 8190, M6 8595, M7 1095
+     - 928
+     - 251.2
+     - 33.3
+     - M2 4318, M3 13534, M4 18201, M5 8579, M6 8697, M7 1347
    * - read request to bank address station
      - 26
-     - 353.3
-     - M2 64, M3 59, M4 542, M5 160, M6 1759, M7 51
-   * - bank address station to bank address registers (half cycle)
-     - 15
-     - 89.4
-     - M2 204, M3 612, M4 341, M5 60, M6 317, M7 13
+     - 341.2
+     - 86.9
+     - M2 63, M3 71, M4 563, M5 140, M6 1740, M7 20
+   * - bank address station to bank address registers
+     - 16
+     - 28.3
+     - 465.7
+     - M2 177, M3 404, M4 384, M5 287, M6 315, M7 28
    * - banks to read capture registers
      - 0
-     - 449.4
-     - M2 2687, M3 2978, M4 7835, M5 4080, M6 10634, M7 611
+     - 521.4
+     - 147.4
+     - M2 2275, M3 2814, M4 7955, M5 3925, M6 10918, M7 635
    * - read capture registers to return station
-     - 691
-     - 79.0
-     - M2 6524, M3 6593, M4 20173, M5 8120, M6 46045, M7 1442
+     - 706
+     - 87.7
+     - 43.4
+     - M2 7347, M3 6795, M4 20418, M5 7740, M6 45011, M7 1611
    * - return station to sample window
-     - 349
-     - 57.4
-     - M2 4325, M3 4961, M4 10178, M5 578, M6 3240, M7 12
+     - 351
+     - 59.8
+     - 60.5
+     - M2 4366, M3 4774, M4 10073, M5 674, M6 3288, M7 18
    * - sample window to lanes
-     - 794
-     - 35.9
-     - M2 9118, M3 10398, M4 13311, M5 1313, M6 588, M7 24
+     - 791
+     - 39.8
+     - 75.5
+     - M2 9215, M3 10340, M4 13144, M5 1379, M6 626, M7 23
    * - ft_in pins to south station
-     - 82
-     - 45.8
-     - M2 877, M3 299, M4 627, M5 190, M6 685, M7 10
+     - 87
+     - 55.2
+     - 10.0
+     - M2 764, M3 311, M4 597, M5 126, M6 827, M7 59
    * - south station to north station
-     - 85
-     - 361.6
-     - M2 304, M3 930, M4 1371, M5 1554, M6 1138, M7 202
+     - 86
+     - 361.2
+     - 12.7
+     - M2 374, M3 722, M4 1111, M5 1791, M6 1331, M7 190
    * - north station to ft_out pins
      - 71
-     - 163.4
-     - M2 327, M3 181, M4 513, M5 150, M6 531, M7 41
+     - 141.1
+     - 65.3
+     - M2 232, M3 218, M4 710, M5 106, M6 426, M7 37
    * - sum arrays to result register
      - 0
-     - 456.5
-     - M2 1159, M3 1088, M4 1073, M5 691, M6 4945
+     - 486.7
+     - 199.6
+     - M2 1180, M3 1101, M4 971, M5 677, M6 5020
    * - result register to res pins
      - 284
-     - 179.2
-     - M2 472, M3 653, M4 327, M5 375, M6 115, M7 183
+     - 140.8
+     - 68.7
+     - M2 477, M3 682, M4 308, M5 345, M6 128, M7 194
    * - res_ready pin to search unit
      - 3
-     - 89.7
-     - M2 3, M3 63, M4 1, M5 7, M6 88, M7 0
+     - 123.7
+     - 35.5
+     - M2 1, M3 64, M4 3, M5 6, M6 88, M7 0
 
-Every segment meets setup. The tap's pin segment keeps 32.2 ps, against 92.9 ps on the base database, since the tap input registers now lie 25 to 33 um below the pin row in the bank zone's middle band. The sample window to the lanes keeps 35.9 ps, the feedthrough's pin segment 45.8 ps, the tap's half-cycle entry into the bank input registers 47.3 ps, and the return station to the sample window, the miss of the base database, 57.4 ps.
+Every segment meets setup and hold. The tightest in setup is the half-cycle step from the bank address station to the bank address registers (28.3 ps), then the tap's pin segment (38.6 ps) and the sample window to the lanes (39.8 ps). The feedthrough's pin segment, on which the sign-off of the change before this one found -0.27 ps (``ft_in[9]``, runs/routing.rst), keeps 55.2 ps on ``ft_in[18]``. The tightest in hold is the tap's pin segment (6.4 ps on ``tap_data[302]``, which is sign-off's worst hold, +6.42 ps), then the feedthrough's pin segment (10.0 ps) and the step between its stations (12.7 ps). Sign-off's worst setup on the whole database (+5.98 ps at SS) is the half-cycle scan hop from ``cap_x7/wdata_q[57]`` to the SI pin of ``u_coarse.current[183]``, which belongs to no bus segment.
 
 Layers
 ------

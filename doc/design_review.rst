@@ -122,7 +122,7 @@ Second review
 First sign-off findings
 -----------------------
 
-The first whole sign-off of a routed database (variant ``base``, flow of 5ca3a69) failed three classes that had met on the flow's own parasitic estimate. Each is a finding on the flow rather than on the plan.
+The first whole sign-off of a routed database (variant ``base``, flow of 5ca3a69) failed three classes that had met on the flow's own parasitic estimate. Each is a finding on the flow rather than on the plan. C4 and C5 come from the last two sign-offs before release 1.0 (runs/routing.rst).
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,16 @@ The first whole sign-off of a routed database (variant ``base``, flow of 5ca3a69
      - moderate
      - Slew repair 30% under the limit from the floorplan on, and clock leaves of at most 20 sinks within 40 um. The engineering change repairs slew on extraction.
      - sign-off ``electrical`` (slew at SS, TT and FF) and ``clocks`` (clock pin slew at TT)
+   * - C4
+     - The route's last violation recurred on every reroute of ``bank_rdata[680]``: the register capturing ``cap_y2``'s ``rd_out[40]`` lay 28 um west of the mirrored bank, whose pins face east, so the net came down beside the bank's pin edge and landed on M4 45 nm from its obstruction (three attempts in runs/routing.rst).
+     - moderate
+     - The engineering change moves a register on a net that a route marker names with a macro, when it lies on the far side of the macro from the pin, to the pin edge, and hangs its clock on the nearest leaf of its tree (2bdc3a2). The placer's tendency stands: 53 of ``cap_y2``'s 64 read data registers, 57 of ``cap_x2``'s and all of ``cap_y6``'s lie west of their banks.
+     - sign-off ``routing`` of 2bdc3a2 and of release 1.0 (98913d4): 0 violations
+   * - C5
+     - A written SDC keeps the port budgets' ``-reference_pin`` that ``at_mean_arrival`` chose on the parasitics of the stage that wrote it. On the extraction that pin arrived 10.9 ps before the one sign-off chooses, so the engineering change read +10.64 ps on ``ft_in[9]`` where sign-off found -0.27 ps.
+     - moderate
+     - The engineering change, its extraction reports and the layout check source the constraints again on the extraction (32c573e, 98913d4); the change repairs setup with a 5 ps margin.
+     - sign-off ``slack`` of release 1.0: setup +5.98 ps at SS, ``ft_in`` segment +55.2 ps in the layout check, which read -0.3 ps on the database of 2bdc3a2 as sign-off did
 
 Clock plan review
 -----------------

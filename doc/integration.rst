@@ -3,7 +3,7 @@ Integration notes
 
 roblin-ACQ is a hard block of 524.88 x 90.72 um that sits between the front end on its north edge and the MIMO equalizer on its south edge, one copy per receive channel. It runs on ``clk`` (1.125 GHz) and on the register clock ``pclk`` (125 MHz, asynchronous), has its signal pins on M4 to M7 at the die edge, and takes its supply on the M8 and M9 mesh from the DSP top's pads above it. No signal of the top may cross the block, because its M1 to M7 are routed and its M8 and M9 carry the supply. The timing-correction word that the top needs across the strip goes through the block's own feedthrough.
 
-Figures on this page come from the final database of variant ``eco`` (``make signoff`` on a clean checkout, 8be6f10 to f39dfd0) where they name it, and otherwise from the routed database of variant ``base`` of commit 5ca3a69, before the engineering change. Each names its run.
+Figures on this page come from the final database of variant ``eco`` of release 1.0: ``make signoff`` on a clean checkout, whose stages to the routed database were built at commit 1e27efa (their inputs unchanged since) and whose engineering change, GDS, sign-off run (SIGNOFF PASS) and own checks ran at 98913d4, and ``make -j 3 handoff`` on the same checkout and database. Figures taken elsewhere name their run.
 
 Views
 -----
@@ -54,7 +54,7 @@ The kit has one set of extraction rules, so the one extraction of the routed dat
 Pins
 ----
 
-Positions are the centres of the pin shapes along their edge, in um from the south-west corner of the die. Every pin is 0.4 um deep from the die edge, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7. The table is taken from the abstract of the routed ``base`` database. The pins are placed by the floorplan script, and the engineering change edits cells and nets only.
+Positions are the centres of the pin shapes along their edge, in um from the south-west corner of the die. Every pin is 0.4 um deep from the die edge, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7. The table was taken from the abstract of the routed ``base`` database of an earlier run (commit 5ca3a69) and has not been compared with the abstract of release 1.0. The pins are placed by the floorplan script, the engineering change edits cells and nets only, and the layout check of release 1.0 (``make layout-check`` in its ``make signoff``) found all 1,343 pins of the final database at the layer and position of the floorplan script's pin plan.
 
 .. list-table::
    :header-rows: 1
@@ -131,33 +131,33 @@ Clocks
      - TT
      - FF
    * - ``clk`` mean arrival, port driven by BUFx4_ASAP7_75t_R
-     - 517.9
-     - 378.8
-     - 301.1
+     - 496.3
+     - 363.5
+     - 289.4
    * - ``clk`` mean arrival, undriven pin
-     - 484.3
-     - 359.2
-     - 288.7
+     - 463.8
+     - 344.9
+     - 277.6
    * - ``clk`` earliest and latest register, undriven pin
-     - 415.3 to 589.5
-     - 313.3 to 457.8
-     - 254.7 to 383.5
+     - 394.4 to 517.0
+     - 298.0 to 392.1
+     - 242.9 to 324.2
    * - ``pclk`` mean arrival, port driven by BUFx4_ASAP7_75t_R
-     - 130.0
-     - 94.4
-     - 74.6
+     - 127.7
+     - 93.3
+     - 74.3
    * - ``pclk`` mean arrival, undriven pin
-     - 103.2
-     - 78.7
-     - 64.4
+     - 105.4
+     - 80.8
+     - 66.4
    * - ``pclk`` earliest and latest register, undriven pin
-     - 97.6 to 110.6
-     - 74.1 to 84.5
-     - 60.4 to 69.3
+     - 100.3 to 112.5
+     - 76.6 to 86.3
+     - 62.8 to 71.2
 
-The mean arrivals with a driven port come from the whole sign-off run on the final database, which drives each port from a BUFx4_ASAP7_75t_R as the specification does. The other rows come from the hand-off build on the same final database, in the session of each corner's timing model, from a pin with no driver: the mean arrival as the port budgets count it, and the minimum and maximum clock tree paths (rising edge) that the model carries, with the 5% on-chip variation applied. The driver accounts for the 34 ps (SS) to 12 ps (FF) between the two means. The top's own clock buffer takes the place of that driver, so the means from an undriven pin are the figures to balance against.
+The mean arrivals with a driven port come from the whole sign-off run on the final database, which drives each port from a BUFx4_ASAP7_75t_R as the specification does. The other rows come from the hand-off build on the same final database, in the session of each corner's timing model, from a pin with no driver: the mean arrival as the port budgets count it, and the minimum and maximum clock tree paths (rising edge) that the model carries, with the 5% on-chip variation applied. The driver accounts for the 32.5 ps (SS) to 11.8 ps (FF) between the two ``clk`` means. The top's own clock buffer takes the place of that driver, so the means from an undriven pin are the figures to balance against.
 
-Sign-off holds every register on a port within 5% of the period (44.4 ps) of the mean arrival. On the final database every port register lies within 25.7 ps of the mean at SS (22.5 ps at TT, 22.1 ps at FF). The timing models and the resolved constraints carry the registers' own arrivals.
+Sign-off holds every register on a port within 5% of the period (44.4 ps) of the mean arrival. On the final database every port register lies within 37.8 ps of the mean at SS (37.3 ps at TT, 36.6 ps at FF), all 1,244 of them within the limit. The timing models and the resolved constraints carry the registers' own arrivals.
 
 The register clock and resets
 -----------------------------
@@ -240,7 +240,7 @@ The block's static drop was judged with each rail fed only at the footprints of 
      - 25.36 and 65.36
      - 24 pads, 144 feed points
 
-The whole sign-off run on the final database drew 130.8 mW at TT and 0.70 V in its workload run, which is 187 mA through each rail, or about 7.2 mA through each ``VDD`` pad and 7.8 mA through each ``VSS`` pad on average. Each capture bank counts 2.0 mW and every other macro 1.0 mW on top of its Liberty power, as the specification states. The block's own static drop on that run is 2.11% of the supply on ``VDD`` (14.8 mV) and 1.89% on ``VSS`` (13.2 mV), against 3% per rail. The drops of the top's grid and of the block add, so the top has 0.89% (6.2 mV) of ``VDD`` and 1.11% (7.8 mV) of ``VSS`` left between its supply and the pads over the block. The drop is static only.
+The whole sign-off run on the final database drew 130.7 mW at TT and 0.70 V in its workload run, which is 187 mA through each rail, or about 7.2 mA through each ``VDD`` pad and 7.8 mA through each ``VSS`` pad on average. Each capture bank counts 2.0 mW and every other macro 1.0 mW on top of its Liberty power, as the specification states. The block's own static drop on that run is 1.94% of the supply on ``VDD`` (13.6 mV) and 1.83% on ``VSS`` (12.8 mV), against 3% per rail. The drops of the top's grid and of the block add, so the top has 1.06% (7.4 mV) of ``VDD`` and 1.17% (8.2 mV) of ``VSS`` left between its supply and the pads over the block. The drop is static only.
 
 Scan
 ----
@@ -361,15 +361,15 @@ Shift runs with ``scan_en`` held at 1 and both clocks at 5 ns (200 MHz). The mem
 What was run and what was not
 -----------------------------
 
-Run on the routed ``base`` database, with the views written from a copy of its results:
+Run on the final database of release 1.0 (variant ``eco``, engineering change and GDS at 98913d4):
 
-- ``make handoff`` built all 12 views, and each read back. The abstract has 1,343 signal pins and both supplies on M8 and M9. The three timing models have the abstract's pins, with the latest ``clk`` tree path falling from 542.0 ps (SS) to 416.7 ps (TT) and 345.7 ps (FF). Both netlists link under ``acq`` in Yosys, and the GDS holds ``acq`` at 524.880 x 90.720 um.
-- OpenSTA timed the plain netlist with each mode's resolved constraints and each corner's parasitics. Every driver of a net had parasitics (the 1,424 dummy loads of the clock tree drive none). In the functional mode the worst slacks equal those of the whole sign-off run to within 0.04 ps at every corner: setup -1.16 ps and hold 16.21 ps at SS, 126.67 ps and 10.04 ps at TT, 192.45 ps and -8.96 ps at FF. In the shift mode they do not: setup 261.67 ps at SS against sign-off's 275.56 ps, and hold -4.30 ps at FF against -8.96 ps. The difference has not been traced. A known cause of such differences is that sign-off times the registers behind clock gates whose test enable is held at 1, which OpenSTA alone leaves untimed.
-- The read-back of the abstract failed, as it must, on a copy of the abstract cut short in the middle of its obstructions (OpenROAD's LEF reader discarded the file, ODB-0292, and ``make`` stopped). It also failed on the abstract as ``write_abstract_lef`` gives it, without the M8 pins, and on a set of models in which the TT model was the SS one. The GDS read-back failed on a GDS cut short, and the netlist read-back on a small netlist with an unknown cell.
+- ``make signoff``: ``signoff run signoff/acq.toml --record`` ended in SIGNOFF PASS with 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed.
+- ``make -j 3 handoff`` built all 12 views, and each read back. The abstract has 1,343 signal pins and both supplies on M8 and M9. The three timing models have the abstract's pins, with the latest ``clk`` tree path falling from 517.0 ps (SS) to 392.1 ps (TT) and 324.2 ps (FF). Both netlists link under ``acq`` in Yosys, and the GDS holds ``acq`` at 524.880 x 90.720 um.
+- OpenSTA timed the plain netlist with each mode's resolved constraints and each corner's parasitics. Every driver of a net had parasitics (the 992 unloaded drivers have none). In the functional mode the worst setup equals sign-off's (+5.98 ps at SS), and hold is +5.27 ps at FF against sign-off's +6.42 ps, +17.41 ps at TT and +29.31 ps at SS. In the shift mode setup is +226.99 ps at SS against sign-off's +235.62 ps, and hold +12.67 ps at FF against +6.42 ps. The differences have not been traced. A known cause of such differences is that sign-off times the registers behind clock gates whose test enable is held at 1, which OpenSTA alone leaves untimed.
+- The read-back checks were seen failing on earlier runs: the abstract cut short in the middle of its obstructions (OpenROAD's LEF reader discarded the file, ODB-0292, and ``make`` stopped), the abstract as ``write_abstract_lef`` gives it without the M8 pins, a set of models in which the TT model was the SS one, a GDS cut short, and a small netlist with an unknown cell.
 
 Not run:
 
-- No view has been built from the final database of the engineering change, whose route has not completed. Every figure on this page rests on the ``base`` database, and the pin positions, the insertion delays, the port register spread, the scan chains and the drop will be taken again from the final sign-off.
 - The timing models have not been compared with flat timing of a top, and sign-off does not judge a block's Liberty against its layout. The models cover the functional mode only, and ``scan_en`` has no arc in them.
 - The parasitics are one extraction at a single set of rules. No corner has parasitics of its own.
 - No top has read the abstract, placed the GDS or run DRC or LVS with it. The block's own LVS at sign-off traces the layout against its netlist, because the kit has no LVS deck.

@@ -268,3 +268,21 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      - none
      - 1 router violation (M4 spacing at the pin of cap_y2), drc and lvs pass
      - SIGNOFF FAIL: routing only; clock slew 54.7 ps at TT, port skew 37.8 ps; pending row for the violation
+   * - capture register moved to the bank's pin edge, whole sign-off (routing.rst)
+     - make signoff on a clean checkout, stages 1e27efa, change 2bdc3a2, sign-off at 8442e3d
+     - final GDS (variant eco)
+     - -0.27, extracted, SS (ft_in[9])
+     - -0.0003
+     - +6.63 at FF
+     - none
+     - 0 router violations after 6 iterations of the change's route; drc and lvs pass
+     - SIGNOFF FAIL: slack only; the change's port budgets counted from the flow's reference pin, 10.9 ps early; own checks pass
+   * - release 1.0: budgets on the extraction and 5 ps setup margin in the change, whole sign-off (routing.rst)
+     - make signoff on a clean checkout, stages 1e27efa, change, sign-off and own checks 98913d4
+     - final GDS (variant eco)
+     - +5.98, extracted, SS
+     - 0.0
+     - +6.42 at FF
+     - none
+     - 0 router violations; drc and lvs pass
+     - SIGNOFF PASS, 27 checks; own checks pass; hand-off views built

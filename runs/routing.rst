@@ -338,3 +338,84 @@ The whole sign-off of that database (``make signoff`` on the clean checkout, sta
      - 786,736
 
 The routing violation stands in signoff/pending with its three attempts. Its cause lies in placement, where ``u_fine.capture[680]`` sits on the far side of the bank from the pin it captures, and the next fix is to place it, or the pin's access point, at the bank's pin edge. The port registers moved from 25.7 to 37.8 ps of the mean, under the 38 ps aim, since the leaves changed with the macro buffers and the register moves (clock leaf review, Q3).
+
+Capture register at the pin edge, and port budgets on the extraction
+--------------------------------------------------------------------
+
+The cause of the routing violation lies in placement. The bank ``cap_y2`` is mirrored, so its pins face east into the 10 um channel that it shares with ``cap_y3``, and 53 of its 64 read data registers were placed west of the bank (as were 57 of ``cap_x2``'s and all 64 of ``cap_y6``'s; on the database of ca1bb2e). The net ``bank_rdata[680]`` climbed north around the bank's end from ``u_fine.capture[680]``, 28 um west of the bank, came down on M5 to M7 just inside the east edge and stepped through a 75 nm M4 landing 45 nm from the bank's M4 obstruction. Every route of it brought back that descent beside the edge, on M2 or M4. The channel east of the bank held 47% fill and decap, so there was room for the register there.
+
+The engineering change of 2bdc3a2 moves a register on a net that a route marker names with a macro, when it lies on the far side of that macro from the net's pin, to just outside the pin's edge at the pin's height. It is legalised there with the new cells, and its clock pin goes to the nearest leaf of its own tree with fewer than 24 sinks. Here ``u_fine.capture[680]`` went from (326.9, 14.0) to (356.5, 7.8) um, 1.35 um from its place at the pin, and its clock from ``clknet_leaf_227_clk_regs`` (BUFx8 at 28 um) to ``clknet_leaf_224_clk_regs`` (3.5 um). The change's detailed route ended with 0 violations after 6 iterations, in 19 minutes at a peak of 43.4 GB, and the signoff pending list was emptied.
+
+Its whole sign-off (``make signoff`` in the clean checkout, stages 1e27efa, change 2bdc3a2, sign-off at 8442e3d) passed routing, drc, lvs, clocks and every other check but one::
+
+    SIGNOFF FAIL acq (not signed off): 26 passed; failed: slack
+    fail setup/func/SS: -0.000274 ns (at least 0), ft_in[9] to u_feedthrough.station_south[9]$_DFF_P_/D; 1 of 33094 endpoints miss
+
+The project's own checks passed on it, the layout check with the new macro clock slew bar (47.6 ps at SS). The change had read +10.64 ps on that path. Port budgets count from the mean clock arrival: the SDC's ``at_mean_arrival`` names as ``-reference_pin`` the register clock pin nearest the mean, and the SDC that the flow writes keeps the pin chosen on the tree's estimated wires. Sign-off sources the constraints on its own extraction and picks ``u_coarse.line[775]`` at 532.9 ps (SS), 10.9 ps later than the flow's pin on the same extraction. A session on the final database with sign-off's extraction read +10.64 ps with the written SDC and -0.27 ps once the functional constraints were sourced again, which is sign-off's figure. The flow's extraction and sign-off's gave the same resistance and capacitance on the nets compared (two clock nets of the path), so the difference was the reference pin alone.
+
+The change of 32c573e and 98913d4 therefore sources the flow's constraints again after reading its extraction, so that its budgets count from the same reference as sign-off's, repairs setup with a margin of 5 ps as it does hold and slew, since on its view of the input ``ft_in[9]`` stood at +3.2 ps and ended at -0.27 in sign-off, and its extraction reports and the layout check source the constraints the same way (the layout check then read -0.3 ps on that segment, as sign-off did).
+
+The change of 98913d4, from the same routed database: with the budgets sourced on its extraction it read three endpoints under its 5 ps setup margin at the start (the half-cycle scan hop into ``u_coarse.current[183]/SI`` at -62.1 ps on the flow's constraints, which leave ``scan_en`` free, ``u_coarse.total_real[3]`` at -2.2 ps and ``ft_in[9]`` at +3.2 ps) and none in hold. It resized four cells (three threshold swaps), added five hold cells and the port leaf buffer, swapped the one clock leaf buffer, and moved ``u_fine.capture[680]`` as before: 12 new or resized cells and one moved register, with the wires of 40 nets removed for them and of 28 more for the route's marker. Its setup pass ended at +6.85 ps. The detailed route ended with 0 violations after 6 iterations, in 21.7 minutes at a peak of 43.7 GB, and the whole change, with its two extractions, took 30 minutes.
+
+Whole sign-off of release 1.0
+-----------------------------
+
+``make signoff`` on the clean checkout (stages to the routed database built at 1e27efa, engineering change, GDS, sign-off and own checks at 98913d4, empty pending list); the sign-off run took 45 minutes::
+
+    SIGNOFF PASS acq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS 0.00598 ns, cap_x7/wdata_q[57]$_DFF_N_/QN to u_coarse.current[183]$_SDFF_PP0_/SI
+    hold/func/FF 0.00642 ns, tap_data[302] to u_capture.beat_data[302]$_DFF_P_/D
+    port_skew/func/SS/clk 0.037753 ns (at most 0.04444), u_capture.beat_data[406]$_DFF_P_/CLK at 0.5341, mean 0.4963
+    slew/func/TT 54.703 ps (at most 60), cap_x3/wdata_q[38]$_DFF_N_/CLK; 0 of 15843 pins over
+    routing: 0 violations, 0 of 109091 signal nets open, 0 shorts
+    drop/VDD 1.9374 % (at most 3), drop/VSS 1.8294 %
+
+The own checks passed: four-state simulation, floorplan and scan (50.0% utilization on the globally placed database), the scan shift simulation (16 chains, 15,843 flops, 34,806 shifts), shift timing at SS and FF on sign-off's extraction (setup to SI pins +6.0 ps at SS, hold +36.5 ps at SS), and the layout check (SLVT 0.24% of 107,778 cells, 1,343 pins, each macro alone on its leaf, macro clock pin slew 47.6 ps at SS). ``make -j 3 handoff`` then built and read back all 12 views from that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off of 1e27efa to ca1bb2e
+     - Sign-off of 1e27efa to 2bdc3a2
+     - Sign-off of 1e27efa to 98913d4 (release 1.0)
+   * - router violations
+     - 1
+     - 0
+     - 0
+   * - setup at SS, worst (ps)
+     - +1.06
+     - -0.27 (ft_in[9])
+     - +5.98
+   * - hold at FF, worst (ps)
+     - +6.63
+     - +6.63
+     - +6.42
+   * - port registers from the mean, SS (ps)
+     - 37.8
+     - 37.8
+     - 37.8
+   * - clock slew at TT (ps)
+     - 54.7
+     - 54.7
+     - 54.7
+   * - data slew, worst at SS (ps)
+     - 293.4
+     - 293.4
+     - 293.4
+   * - static drop, VDD / VSS
+     - 1.94% / 1.83%
+     - 1.94% / 1.83%
+     - 1.94% / 1.83%
+   * - power at TT (mW)
+     - 130.7
+     - 130.7
+     - 130.7
+   * - wire (um)
+     - 786,736
+     - 786,777
+     - 786,800
+   * - verdict
+     - FAIL (routing)
+     - FAIL (slack)
+     - PASS

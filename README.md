@@ -29,7 +29,7 @@ The run was `make signoff` on a clean checkout with an empty build folder: synth
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | whole sign-off, final database |
 | Mutants | 26 of 30 general, 14 of 20 control | 30 of 30 general (100%), 19 of 20 control (95%) | whole sign-off, final database |
 
-`make -j 3 handoff` on the same checkout built and read back all 12 hand-off views from the final database of release 1.0 (Liberty `clk` insertion, latest rise, 517.0 ps at SS, 392.1 at TT and 324.2 at FF; functional setup +5.98 ps at SS and hold +5.27 ps at FF in OpenSTA on the plain netlist, against sign-off's +6.42 ps), and doc/integration.rst takes its figures from that build and that sign-off run. CI (.ci/run on a clean checkout of main) passed in 18.4 minutes on commit bdaca78, the last stop before release 1.0; the commits since change the engineering change, the layout check, the sign-off target and records, none of which CI runs, and CI runs again on the commit that states the release.
+`make -j 3 handoff` on the same checkout built and read back all 12 hand-off views from the final database of release 1.0 (Liberty `clk` insertion, latest rise, 517.0 ps at SS, 392.1 at TT and 324.2 at FF; functional setup +5.98 ps at SS and hold +5.27 ps at FF in OpenSTA on the plain netlist, against sign-off's +6.42 ps), and doc/integration.rst takes its figures from that build and that sign-off run. CI (.ci/run on a clean checkout of main) passed in 18.4 minutes on commit bdaca78, the last stop before release 1.0, and a dry run of .ci/run on a clean clone of 29189a8, the commit that first stated the release, with an empty HOME, passed in 24.6 minutes; CI runs again on the commit that lands.
 
 Open, with release 1.0 signed off: the read return takes 5 cycles where the plan had 3 (doc/bus_plan.rst gives the reason); the clock trunk is the tree builder's H-tree, not a trunk drawn from the data flow; the half-cycle scan hops between falling- and rising-edge flops are the design's worst setup path (+5.98 ps at SS); the locked clk period is 0.8889 ns while the design is constrained at the tighter 0.8888 ns; OpenSTA on the hand-off netlist differs from sign-off in the shift mode (hold +12.67 against +6.42 ps at FF) for a reason not traced; and the clock leaf review's findings Q2 to Q10 stand as not covered or partly covered in doc/design_review.rst, among them stale comments in the tree hooks, which were left so that the stages' inputs of release 1.0 stay those of 1e27efa.
 

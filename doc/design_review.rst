@@ -182,12 +182,12 @@ The clock structure in the section "Clocks and modes" of the plan, with leaf buf
      - A gate copy may keep about 150 sinks, and the gates sit at the level of the registers, so an ICGx1 drives them directly. The ICGx1 output has a maximum capacitance of 46.08 fF in the ASAP7 Liberty, while 150 clock pins alone are 69 fF. Its tables end at 2.88 fF, about six clock pins, where the transition at SS is already 37.9 ps, so even a copy of 20 registers (9.2 fF) lies far outside them. The coarse unit, about half the cells, is clocked through such gates, so the slew and capacitance checks fail across much of the block.
      - serious
      - Give each gate copy the load limit of a leaf buffer or let it drive leaf buffers that keep the 20-register rule, and size the copies in the flow (an ICGx8DC gives 45 ps at 28 fF at SS). State the level of the gates and their limit in the plan. Buffers below a gate take their delay from the enable's clock-gating check, and the move rule must never lift a register above its own gate.
-     - not yet covered
+     - from release 1.1: every gate is an ICGx4_ASAP7_75t_L that drives a subtree built below it (plan, section "Clock trunk"), and sign-off's electrical check (Liberty slew and capacitance at SS, TT and FF) passed in the whole sign-off of release 1.1.
    * - K3
      - The leaf rule is shown against the 60 ps limit at TT only, while slew is signed off at the timing corners. Twenty registers within 40 um of their buffer can hang on a 317 um tree, which with their clock pins is 55 fF. A BUFx12, the largest buffer the plan allows, then gives 45.1 ps at TT, 25% under the limit, and 65.4 ps at SS. The plan also leaves open whether 40 um is a distance from the buffer or the span of the group, and the two readings differ by about a factor of two in wire.
      - moderate
      - State the leaf limit as a load at SS. The BUFx12 reaches 60 ps at 49.8 fF, so 20 registers with at most 200 um of leaf wire (38 fF, 48 ps at SS) leave room for the wire's own degradation. Report the worst clock transition at SS and FF on the routed database.
-     - not yet covered
+     - from release 1.1: the tree stage fails on a register or macro clock pin over 60 ps at SS on the flow's estimate (plan, section "Clock trunk"). On the final database sign-off's clock check read 38.0 ps at TT on the register clock pins, and the layout check (``make layout-check``) bars the macro clock pins at 60 ps at SS and reports them at FF. No figure for the register clock pins at SS and FF on the routed database is reported.
    * - K4
      - The fakeram7 Liberty gives the macro clock pin 25 fF, as much as 54 register clock pins, and the leaf rule counts registers only. A 128x64 bank has 73 input pins (7 address, 64 data, write and chip enable), so its falling-edge registers fill at least four leaves and no single leaf net is theirs. The leaf that takes the macro with 20 registers and 130 um of wire carries 53 fF. Its BUFx12 gives 63.3 ps at the registers at SS, above the limit, and a delay of 56.8 ps against 45.3 ps for a 28 fF leaf, so the macro is clocked 11.5 ps late, which comes out of the read return's 600 ps.
      - moderate
@@ -197,32 +197,32 @@ The clock structure in the section "Clocks and modes" of the plan, with leaf buf
      - The plan does not define the mean that the port budgets and the 44.4 ps window count from. The wrappers hold at least 1,378 falling-edge registers (73 for each 128x64 bank, 42 for each 256x32 macro), whose active edge arrives half a period later. Counted with 20,000 rising-edge registers, for example, they move the mean by 1,378 x 444.4 / 21,378 = 28.6 ps, and a register on the rising-edge mean reads 28.6 ps early. With the 5% derate the early and late arrivals of one register differ by a tenth of the insertion delay, 30 ps for a 300 ps tree, against the 6.4 ps between the 38 ps threshold and the limit.
      - moderate
      - State which clock pins the mean covers (rising-edge registers of ``clk``, gated ones included, no macros) and whether arrivals are taken with or without the derate, as the sign-off check of skew at port registers takes them. Give the definition once, with the port budgets.
-     - not yet covered
+     - Open. The mean is the one that sign-off's ``at_mean_arrival`` takes. Which clock pins it covers, whether falling-edge wrapper registers count at their own edge, and whether the arrivals carry the derate are not settled, so the integration notes give no definition of it.
    * - K6
      - The rule takes every late port register, but the plan weighs the loss only for the tap input. Each feedthrough bit crosses about 347 um of the strip and 86 um of its height in three wire-bound segments whose routed slacks go into the bus plan. Moving the second station takes one leaf delay (45.3 ps for a 28 fF leaf at SS) from the station-to-station segment after its slack is recorded, and moving the result register takes it from the path out of the search. Every path that starts at a moved register loses 26.9 ps of hold at FF, not only the scan hop. A direct register-to-register hop out of an SDFHx1 has about 22 ps (35 ps clock to output, less 5 ps hold and 8 ps uncertainty) and fails by about 5 ps.
      - moderate
      - Leave the feedthrough stations and the result register out of the move and place their leaves so that they need none, or time the segment again and record its slack in the bus plan after the move. Repair hold at SS and FF on every path that starts at a moved register.
-     - not yet covered
+     - sign-off's hold at FF (+5.36 ps in the whole sign-off of release 1.1), and the bus plan's segment slacks of release 1.1's final database. Release 1.1's engineering change moved no port register, since none lay beyond 38 ps of the mean on its extraction.
    * - K7
      - The plan gives no insertion delay and no limit on it, although the DSP top must deliver the clock that much early at each corner to line its own registers up with the mean. The root is at the middle of the north edge, on the boundary between the bank zone and the fine correlator and coarse sums. The read return, the coarse products into the window sums and the feedthrough's middle segment are launched and captured on branches that part at the root, so the 5% derate applies to the whole tree on both sides. That costs a tenth of the insertion delay on each such path, 30 ps for a 300 ps tree at SS, and every level that the leaf rule adds raises it.
      - moderate
      - Report the mean insertion delay at SS and FF from the routed database, naming the run, and set a limit on it in the plan. Give it to the DSP top in the integration notes and the hand-off Liberty and SDC. Count the derate on clock paths that part at the root in the read-return and feedthrough budgets of the bus plan.
-     - not yet covered
+     - the mean and latest insertion at SS, TT and FF from release 1.1's final database, in the integration notes (section Clocks) and the hand-off Liberty (``make handoff CLOCK=trunk``). The plan bounds the trunk's taps (211 ps at SS, within 12 ps) and sets no limit on the register insertion itself. The bus plan's budgets do not list the derate, which sign-off's timing applies on every path.
    * - K8
      - The requirements give one delay for each port, which times setup, and none for ``res_ready``. A moved ``ft_out`` station launches 26.9 ps earlier at FF, so ``ft_out`` changes that much sooner after the top's clock. With 355 ps used for both checks, the hold requirement at the pin is -355 ps and block sign-off passes every early launch, which only the DSP top's own timing can catch at the front end's interpolator. The hold margin that the plan credits to the tap input is measured against the same missing minimum.
      - moderate
      - Set minimum input and output delays for every port from the neighbours' hold needs, and an input delay for ``res_ready``, in the constraints and the interface description. Time the moved registers against them at FF.
-     - not yet covered
+     - the functional constraints: every port has a minimum delay of 0 outside the block and ``res_ready`` a 400 ps input delay (integration notes, section Port budgets). Sign-off's hold at FF times every port register against them.
    * - K9
      - The plan gives no tree for ``pclk``, no insertion delay for it and no reference for the 4.4 ns register-port budgets, since the window counts from ``clk`` registers only. In shift mode both clocks run at 5 ns, and the plan calls them asynchronous without naming a mode, so a chain that steps from a ``pclk`` flop to a ``clk`` flop is either untimed or, with the clocks related, must absorb in hold at FF the difference of the two insertion delays. The register port sits on the west edge, about 260 um from the ``clk`` root, so that difference is most of the ``clk`` insertion delay.
      - moderate
      - Keep ``pclk`` flops in chains of their own or put a lockup latch at each crossing, and state how the shift constraints relate the two clocks. Describe the ``pclk`` tree, its insertion delay and the reference of the register-port budgets.
-     - not yet covered
+     - chain 15 holds the ``pclk`` flops alone (integration notes, section Scan), the register bridge is the only path between the clocks in both modes, and the integration notes give the ``pclk`` mean arrival at SS, TT and FF, from which the register-port budgets count. The ``pclk`` tree is the tree builder's and is not described further.
    * - K10
      - The drop estimate for the bank zone counts the banks alone (32 mW). From the plan's own counts the clock there reaches at least 6,289 registers (1,025 tap, 4,096 delay line, 1,168 bank inputs) through 315 leaves, and every edge at 1.125 GHz switches their clock pins (2.9 pF), the leaf wires at 130 um (5.9 pF), the leaf-buffer inputs (0.37 pF) and 16 macro clock pins (0.4 pF). These 9.6 pF take 5.3 mW at 0.7 V, which is 17% above the banks' figure before the internal power of any cell.
      - moderate
      - Add the clock tree at full activity during an acquisition, and the workload run's activity, to the drop estimate before the pad pitch is set as a requirement on the DSP top.
-     - not yet covered
+     - sign-off's drop check of release 1.1, which takes the power of the whole sign-off's workload run (130.00 mW at TT, clock network 6.45 mW): 2.30% on ``VDD`` and 1.93% on ``VSS``.
 
 Tap register placement review
 -----------------------------
@@ -252,12 +252,12 @@ The move of the tap input registers from the gaps between the north banks into t
      - ``flow/tap_zone_check.tcl`` tests y only, only after detailed placement, and only against the north banks. A register between the south banks, one west of the bank zone, or one that the tree's or the global route's legalization moves back would pass, and CI never runs the check.
      - moderate
      - Assert the band's box for every tap register at the end of the tree, the global route and the engineering change as well, and fail those stages when a port register lies beyond the window less the measured estimate error.
-     - not yet covered
+     - Open. The check is unchanged.
    * - P4
      - The move fixes y only, so the westward jog to the western columns stays where the placer put it. With the tap pins over the east third, the jog is about 80 um for column 0 against the plan's 40 um, and for a register under its pins it falls on the half-cycle segment to the bank input registers (about 345 ps of 390 ps at SS for column 0's Y bits).
      - moderate
      - Give each moved register a target x over its own bank column, so that the jog lies on the input segment, and record the station and the measured jog in the bus plan.
-     - not yet covered
+     - Open. The move is unchanged, and the bus plan records no jog.
    * - P5
      - The 678 moved registers land in the band's top 30 rows under the gaps, about 1,016 um2, which raises the local utilization by about 24 points, next to the north banks' read pins, where the read return capture registers and the moved registers' hold cells also go.
      - moderate
@@ -267,7 +267,7 @@ The move of the tap input registers from the gaps between the north banks into t
      - ``flow/tap_zone.tcl`` copies the 1.08 um row halo as a constant, its row choice is a plain sweep by name order, the loop in ``flow/post_place.tcl`` legalizes without the stage's own arguments, and a count error is reported as registers above the banks.
      - minor
      - Take the band's top from the rows, choose rows by free capacity, and give the count error its own message.
-     - not yet covered
+     - Open. The script is unchanged.
 
 Clock leaf review
 -----------------

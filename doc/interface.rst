@@ -121,7 +121,7 @@ Result port
 Register port
 -------------
 
-An access is a four-phase handshake on ``pclk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it sees ``reg_ack`` high. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and the block lowers ``reg_ack`` after it has seen ``reg_req`` low. The master can raise the next request once ``reg_ack`` is low. While ``reg_req`` is low, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored and may take any value. ``reg_ack`` rises no earlier than the edge after the request is first sampled. An access to a local register (see the table) completes within 3 ``pclk`` cycles. An access that crosses to the ``clk`` domain completes within 12 ``pclk`` cycles while the ``clk`` domain runs, and waits while that domain is in reset.
+An access is a four-phase handshake on ``pclk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it sees ``reg_ack`` high. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and the block lowers ``reg_ack`` after it has seen ``reg_req`` low. The master can raise the next request once ``reg_ack`` is low. While ``reg_req`` is low, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored and may take any value. ``reg_ack`` rises no earlier than the edge after the request is first sampled. An access to a local register (see the table) completes within 3 ``pclk`` cycles. An access that crosses to the ``clk`` domain completes within 12 ``pclk`` cycles while the ``clk`` domain runs, and waits while that domain is in reset. Both counts run from the edge that first samples ``reg_req`` to the edge at which ``reg_ack`` rises.
 
 A request is taken only after ``reg_req`` has been sampled low at some edge since the last access completed or since the last reset of the ``pclk`` domain began. Edges during the reset count. A master that keeps ``reg_req`` high through a reset of the ``pclk`` domain must lower it before its request is taken again, so an access that the reset withdrew is never performed twice. A master that lowers ``reg_req`` during the reset can raise a new request in the first cycle after the reset ends.
 
@@ -151,13 +151,13 @@ Addresses not listed read 0, ignore writes, and complete as local accesses, and 
      - W
      - bridge
      -
-     - bit 0 START, bit 1 ABORT, bit 2 CLEAR (clears the sticky flags of STATUS). Reads 0 as a local access
+     - bit 0 START, bit 1 ABORT, bit 2 CLEAR (clears the sticky flags of STATUS), bits 31:3 are ignored. Reads 0 as a local access
    * - 0x02
      - STATUS
      - R
      - bridge
      - 0
-     - bit 0 BUSY, bit 1 RESULT (``res_valid``), bits 4:2 OUTCOME of the last acquisition (0 none, 1 done, 2 no detection, 3 weak, 4 aborted), bit 8 REF_BUSY sticky, bit 9 START_REJECTED sticky, bits 15:12 attempts of the last acquisition, saturating at 15
+     - bit 0 BUSY, bit 1 RESULT (``res_valid``), bits 4:2 OUTCOME of the last acquisition (0 none, 1 done, 2 no detection, 3 weak, 4 aborted), 0 while BUSY is set, bit 8 REF_BUSY sticky, bit 9 START_REJECTED sticky, bits 15:12 attempts of the last acquisition, each counted as it begins, saturating at 15
    * - 0x03
      - PERIOD
      - RW
@@ -181,7 +181,7 @@ Addresses not listed read 0, ignore writes, and complete as local accesses, and 
      - RW
      - local
      - 1024
-     - bits 19:0, coarse window energy must exceed this
+     - bits 19:0, coarse window energy must exceed this, 0 to 1,048,575
    * - 0x07
      - FINE_THRESHOLD
      - RW
@@ -199,7 +199,7 @@ Addresses not listed read 0, ignore writes, and complete as local accesses, and 
      - RW
      - local
      - 0
-     - bits 3:0, further attempts after a failed one
+     - bits 3:0, further attempts after a failed one, 0 to 15
    * - 0x0A
      - REF_ADDR
      - RW
@@ -228,7 +228,7 @@ Addresses not listed read 0, ignore writes, and complete as local accesses, and 
 Commands
 --------
 
-A write to CONTROL is performed in the ``clk`` domain before ``reg_ack`` rises. START is accepted when no acquisition runs and no result waits on the result port. It then copies PERIOD, LENGTH, COARSE_THRESHOLD, ENERGY_FLOOR, FINE_THRESHOLD, SUM_SHIFT and RETRY into the ``clk`` domain, sets BUSY, clears OUTCOME and starts the first capture. Otherwise START has no effect, copies nothing and sets START_REJECTED. ABORT ends a running acquisition with the outcome aborted, and has no effect on a waiting result or when idle. An ABORT performed at the edge at which ``res_valid`` rises has no effect, and the outcome is done. A write with both START and ABORT set performs ABORT alone. CLEAR acts in the same write as the others. BUSY falls when the acquisition ends, in the cycle in which ``res_valid`` rises for a success.
+A write to CONTROL is performed in the ``clk`` domain before ``reg_ack`` rises. START is accepted when no acquisition runs and no result waits on the result port. It then copies PERIOD, LENGTH, COARSE_THRESHOLD, ENERGY_FLOOR, FINE_THRESHOLD, SUM_SHIFT and RETRY into the ``clk`` domain, sets BUSY, clears OUTCOME and starts the first capture. Otherwise START has no effect, copies nothing and sets START_REJECTED. ABORT ends a running acquisition with the outcome aborted, and has no effect on a waiting result or when idle. An ABORT performed at the edge at which ``res_valid`` rises has no effect, and the outcome is done. A write with both START and ABORT set performs ABORT alone. CLEAR acts in the same write as the others and before them, so a START that the same write rejects leaves START_REJECTED set. BUSY falls when the acquisition ends, in the cycle in which ``res_valid`` rises for a success.
 
 Writes to configuration registers during an acquisition change the stored value and not the running acquisition.
 
@@ -243,7 +243,7 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset pin, sampled by a two-stage synchronizer on its own clock. In the rules below, "from edge ``x``" means after that edge, edge ``e`` is the first rising edge of the domain's clock at which the pin is sampled low, and edge ``f`` the first at which it is sampled high again. Only control state is reset. Data registers, the delay line and the memories keep their contents.
+Each domain has its own asynchronous, active-low reset pin, sampled by a two-stage synchronizer on its own clock. At power-up both reset pins must be held low, with both clocks running, for at least four ``pclk`` cycles before either is released. In the rules below, "from edge ``x``" means after that edge, edge ``e`` is the first rising edge of the domain's clock at which the pin is sampled low, and edge ``f`` the first at which it is sampled high again. Only control state is reset. Data registers, the delay line and the memories keep their contents.
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +254,9 @@ Each domain has its own asynchronous, active-low reset pin, sampled by a two-sta
      - ``pclk`` domain (``prst_n``)
    * - assertion
      - from edge ``e + 1``: ``res_valid`` is low, a waiting result is dropped, the acquisition ends and captures nothing, and no bridge access is performed. The last result transfer can complete at edge ``e + 1``
-     - from edge ``e + 1``: ``reg_ack`` is low and no request is taken. The registers return to their reset values. An access withdrawn by the reset was performed once or not at all
+     - from edge ``e + 1``: ``reg_ack`` is low and no request is taken. The local registers return to their reset values. STATUS, PEAK and CYCLES keep theirs. An access withdrawn by the reset was performed once or not at all
    * - during
-     - bridge requests wait. A raised acknowledge is not lowered while its request is still high, so a performed access completes once and is not repeated after the reset. STATUS reads back 0 in OUTCOME after the reset
+     - bridge requests wait. A raised acknowledge is not lowered while its request is still high, so a performed access completes once and is not repeated after the reset
      - the ``clk`` domain goes on. A running acquisition completes and its result is presented. ``reg_req`` is sampled at every edge
    * - release
      - the domain acts on its inputs from edge ``f + 2``. A request or a tap beat in the first cycle after the reset ends, sampled at edge ``f + 2``, is taken
@@ -265,7 +265,7 @@ Each domain has its own asynchronous, active-low reset pin, sampled by a two-sta
      - assertion two to three cycles after the pin falls, release two to three cycles after it rises
      - the same, in ``pclk`` cycles
 
-Outcomes that software can see after a reset of the ``pclk`` domain during an access: a withdrawn START either started an acquisition (BUSY reads 1, or OUTCOME is set) or did not, a withdrawn REF_DATA write either stored its word or did not, and a withdrawn read has no effect. Software reads STATUS to find out. A reset of the ``clk`` domain clears BUSY, RESULT and OUTCOME. The sticky flags, PEAK and CYCLES are cleared too.
+Outcomes that software can see after a reset of the ``pclk`` domain during an access: a withdrawn START either started an acquisition or did not, a withdrawn REF_DATA write either stored its word or did not, and a withdrawn read has no effect, except that a REF_DATA read performed while BUSY is set sets REF_BUSY. STATUS, PEAK and CYCLES show whether a withdrawn START started an acquisition only where they differ from their values before the access. A reset of the ``clk`` domain returns STATUS, PEAK and CYCLES to 0.
 
 Scan
 ----

@@ -72,7 +72,7 @@ A successful attempt presents ``res_lag = s0 + K``, the capture position of the 
 Acquisition sequence
 --------------------
 
-START begins an acquisition with a copy of the configuration taken when the command is performed. Each attempt captures the 128 next beats, runs the coarse decision, and, if a beat is detected, the fine search and the search. A failed attempt (``no detection`` or ``weak``) is followed at once by a new capture while fewer than ``RETRY + 1`` attempts have been made. The acquisition then ends with the outcome of its last attempt. A retry uses the same configuration and a new capture. ABORT ends a running acquisition at once with the outcome ``aborted`` and presents no result.
+START begins an acquisition with a copy of the configuration. Each attempt captures the 128 next beats, runs the coarse decision, and, if a beat is detected, the fine search and the search. A failed attempt (``no detection`` or ``weak``) is followed at once by a new capture while fewer than ``RETRY + 1`` attempts have been made. The acquisition then ends with the outcome of its last attempt. A retry uses the same configuration and a new capture. ABORT ends a running acquisition at once with the outcome ``aborted`` and presents no result.
 
 Cycle budget
 ------------

@@ -41,6 +41,8 @@ The run was `make signoff CLOCK=trunk` on a clean checkout with an empty build f
 | 1.0 | commit 98913d4, records 80c4190: the tree builder's H-tree | `git checkout 80c4190 && make signoff` |
 | 1.1 | the commit that states it (this README's), built as above: the clock trunk | `make signoff` |
 
+The interface description, function description, integration notes and design review were revised after release 1.1 without a change to the RTL, constraints or flow, so release 1.1's sign-off stands for the design they describe.
+
 On the release 1.1 commit `make signoff CLOCK=htree` still builds release 1.0's flow (variants `base` and `eco`), with the comments changed there.
 
 Open, with release 1.1 signed off: the read return takes 5 cycles where the plan had 3 (doc/bus_plan.rst gives the reason); the half-cycle scan hop from `cap_x7/wdata_q[57]` to `u_coarse.current[183]/SI` stays the design's tightest shift path (14.0 ps at SS in the shift timing); the locked clk period is 0.8889 ns while the design is constrained at the tighter 0.8888 ns; the hand-off's shift-mode constraints count the port budgets from a register chosen among the ungated registers alone, 10.7 ps later at FF than sign-off's (doc/integration.rst); 59 registers face their leaf buffer across a macro with no leaf of their tree on their own side (clock leaf review Q4); the route of the trunk variant stops after ten iterations and leaves the Rect Only markers at the wide trunk wires' bends to the engineering change (runs/routing.rst); the block's static drop on `VDD` rose from 1.94% to 2.30%, which leaves the top 0.70% of the 3% where release 1.0 left 1.06%; the clock leaf review's findings Q6 to Q9 on the tap input registers' placement stand as before in doc/design_review.rst; the clock plan review's K5 (which clock pins and which derate the port budgets' mean takes) and the tap register placement review's P3, P4 and P6 stay open there; and the register bridge's `pclk` half is cleared only by `prst_n`, so the block relies on the power-up rule of doc/interface.rst (section Resets), both resets low with both clocks running for four `pclk` cycles, which no bench case drives.
